@@ -6,7 +6,7 @@
 package rte_pkg;
 
   // Scatterer count, set from the first synthesis
-  localparam int NUM_SCATTERERS = 10;
+  localparam int NUM_SCATTERERS = 8;
 
   // Phase and bus widths
   localparam int PHASE_W   = 8;
