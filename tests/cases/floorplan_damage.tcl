@@ -1,0 +1,15 @@
+# ============================================================================
+# floorplan_damage.tcl
+# Damaged copy of the placed channel for the floorplan check
+# ============================================================================
+
+# Pattern SRAM turned over, one output moved to the west edge, one chain cut
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match u_pattern.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    $inst setOrient MX
+  }
+}
+place_pin -pin_name cfg_ack -layer M4 -location {0 10} -pin_size {0.048 0.048} -force_to_die_boundary
+[[$block findBTerm scan_out\[3\]] getNet] setDoNotTouch false
+[$block findBTerm scan_out\[3\]] disconnect
