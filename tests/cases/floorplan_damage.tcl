@@ -7,6 +7,7 @@
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match u_pattern.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
     $inst setOrient MX
   }
 }

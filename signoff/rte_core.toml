@@ -1,0 +1,111 @@
+# ============================================================================
+# rte_core.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/rte_core.limits.toml"
+design  = "$designs/rte_core.json"
+name    = "rte_core-$variant"
+
+# The final revision runs with -D variant=drop -D tree=build/drop -D designs=build/drop/designs
+[vars]
+variant = "base"
+tree    = "build"
+designs = "designs"
+
+[files]
+synth = "$tree/rte_core/synth.v"
+odb   = "$tree/rte_core/final.odb"
+gds   = "$tree/rte_core/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rte_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rte_core_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and hardened partitions
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["rtl/sim/fakeram7_256x34.v"]
+
+[[macro]]
+name = "rte_scene"
+lef  = "$tree/rte_scene/rte_scene.lef"
+gds  = "$tree/rte_scene/final.gds"
+lib  = { slow = "$tree/rte_scene/rte_scene_ss.lib", typical = "$tree/rte_scene/rte_scene_tt.lib", fast = "$tree/rte_scene/rte_scene_ff.lib" }
+
+[[macro]]
+name = "rte_channel"
+lef  = "$tree/rte_channel/rte_channel.lef"
+gds  = "$tree/rte_channel/final.gds"
+lib  = { slow = "$tree/rte_channel/rte_channel_ss.lib", typical = "$tree/rte_channel/rte_channel_tt.lib", fast = "$tree/rte_channel/rte_channel_ff.lib" }
+
+# Each 256x64 macro is assumed at 4 mW, of which the kit's Liberty gives about 3
+[power]
+macro_mw.fakeram_256x64  = 1.1
+macro_mw.fakeram7_256x34 = 0.0
+
+# ----------------------------------------------------------------------------
+# Crossings between apb_pclk and core_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing.req"]
+reason = "the APB request reaches the core through the two-flop u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing.ack", "core_rst_n_q"]
+reason = "the acknowledge and the core reset state reach the APB side through u_ack_sync and u_core_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_write", "request_addr", "request_wdata"]
+reason = "loaded with the request and held while it is high; the core reads them after u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_crossing.response_error", "u_crossing.response_rdata"]
+reason = "loaded before the acknowledge rises and held while it is high; the APB side reads them after u_ack_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through u_reset.u_core_sync and u_reset.u_apb_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "test mode bypasses both reset synchronizers, so the tester drives the resets from the ports"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops for scan flops, stitches the top's own into chains 0 to 8 and chain 8 onto scan_out[8]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are whole 32-bit words, so the byte offset is ignored"
