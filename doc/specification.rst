@@ -1,0 +1,687 @@
+===================================================
+Malton-RTE Echo-Synthesis Core: Block Specification
+===================================================
+
+1 Design
+========
+
+The Malton-RTE core synthesizes radar echoes in a target emulator for automotive imaging radar.
+It takes the radar's transmit signal as 12-bit I/Q at one sample per cycle of ``core_clk``
+(1.0625 GHz) and returns the echoes of N scatterers on each of eight receive antennas. Each
+scatterer has its own delay, Doppler phase ramp, amplitude and angle of arrival. Every output
+sample is the sum of the N scatterers' rotated and scaled phasors, as 14-bit I and Q. Software
+loads scenes over APB3 on its own clock, and the chirp trigger steps from one scene to the next.
+The converters are outside the core.
+
+A pipelined CORDIC reduces each input sample to an 8-bit phase. The phases are packed eight to a
+word and written into two identical delay memories. Each scatterer tap reads its delayed phase
+and adds the upper bits of its own Doppler accumulator. The tap phases travel on one bus to four
+channel partitions. Each channel partition adds a steering phase for each of its two antennas,
+converts the sum to cosine and sine, scales both by an effective amplitude, and adds up all
+scatterers into one output stream per antenna.
+
+The design generalizes the tapped phase-rotation synthesizer described in *An All-Digital Image
+Synthesizer for Countering High-Resolution Imaging Radars* (reference [1], sections 3.D and
+4.A). There, one tap per range cell rotates a stored phase by an accumulated Doppler phase and
+scales it by a gain. Here every tap has a programmable delay, scenes change at a chirp trigger,
+and every antenna adds its own steering phase and pattern gain.
+
+The scatterer count N is the constant ``NUM_SCATTERERS`` of the package ``rte_pkg``. The design
+works for N = 8 to 12, and N is set to 8 from the first synthesis. Every module takes its sizes from the package, so no level is
+instantiated with parameter overrides.
+
+The core is built as three levels, listed in the following table.
+
+=================  ================================  ==========  ============  ============  ========================
+Level              Instances                         Estimate    Synthesis,    Synthesis,    Macros
+                                                                 N = 10        N = 8
+=================  ================================  ==========  ============  ============  ========================
+``rte_core``       top                               10,000      2,191         2,063         none
+``rte_scene``      ``u_scene``                       19,000      15,889        13,103        4 x ``fakeram_256x64``
+``rte_channel``    ``u_channel0`` to ``u_channel3``  23,000      37,250        28,672        1 x ``fakeram7_256x34``
+                                                     each        each          each
+=================  ================================  ==========  ============  ============  ========================
+
+The counts of the top are its own cells. The synthesis counts are taken before scan insertion
+and placement. The first synthesis, made with N = 10, counted 167,080 cells in all against the
+specification's figure of about 121,000 placed cells. The channel partition dominates, with
+40 multipliers, 20 phase-to-phasor tables and four adder trees at N = 10. Scatterer count sets
+the size, so N was set to 8, which synthesizes to 129,854 cells in all.
+
+The top contains the APB slave and its clock-domain crossing, the configuration router, the
+reset synchronizers, the repeater registers of the partition buses and the output alignment
+registers. The ports and registers are specified in *Malton-RTE Echo-Synthesis Core:
+Interface*.
+
+
+2 Data formats
+==============
+
+The number formats used in the core are given in the following table. All arithmetic is two's
+complement, and ``>>>`` is an arithmetic shift that rounds toward minus infinity.
+
+===========================  =============================================================
+Quantity                     Format
+===========================  =============================================================
+Input sample                 I and Q, 12-bit signed, ``{Q, I}`` on ``s_axis_iq_tdata``
+Phase                        8-bit unsigned, 256 is one turn
+Delay memory word            64 bits, sample 8w + j in bits 8j + 7 to 8j of word w
+Doppler accumulator          24-bit, 2\ :sup:`24` is one turn
+Doppler increment            18-bit signed
+Amplitude                    10-bit unsigned
+Azimuth and elevation sine   12-bit signed, 2048 is +1
+Antenna position             12-bit signed, in sixteenths of a wavelength
+Pattern gain                 9-bit unsigned, 256 is unity
+Cosine and sine              10-bit signed, full scale 511
+Output sample                I and Q, 14-bit signed, ``{Q, I}`` on ``m_axis_rx*_tdata``
+===========================  =============================================================
+
+The edges of ``core_clk`` are numbered, and beat m is the input beat sampled at edge m. One
+sample is 0.141 m of range.
+
+
+3 Input conversion
+==================
+
+The scene partition registers each input beat and converts it to a phase with a CORDIC in
+vectoring mode. The CORDIC works on 15-bit signed x and y and a 12-bit angle z, taken modulo
+4096, where 4096 is one turn. A quadrant fold first moves the vector into the right half-plane
+as shown in the following table.
+
+=====================  ======  ======  ======
+Input                  x       y       z
+=====================  ======  ======  ======
+I >= 0                 I       Q       0
+I < 0 and Q >= 0       Q       -I      1024
+I < 0 and Q < 0        -Q      I       3072
+=====================  ======  ======  ======
+
+Nine micro-rotations follow, for i = 0 to 8, with the angle constants A = 512, 302, 160, 81, 41,
+20, 10, 5 and 3. When y >= 0 the rotation gives x' = x + (y >>> i), y' = y - (x >>> i) and
+z' = z + A[i]. Otherwise it gives x' = x - (y >>> i), y' = y + (x >>> i) and z' = z - A[i]. All
+three updates use the old x and y. The phase is ((z + 8) >> 4) mod 256.
+
+The conversion uses seven registers: the input register, the fold with rotation 0, rotation 1,
+rotations 2 and 3, rotations 4 and 5, rotations 6 and 7, and rotation 8 with the rounding and
+the held phase. Rotation 0 is merged into the fold because after the fold it always turns by the
+sign of Q, so it costs one adder for each of x and y. This keeps the second carry chain out of
+the first rotation stage.
+
+The magnitude is discarded, as in a phase-sampling memory. A cycle without
+``s_axis_iq_tvalid`` repeats the last valid phase, so an input gap shows at the outputs as a
+held phase. The held phase P(m) is 0 after a core reset until the first valid beat.
+
+
+4 Delay line
+============
+
+4.1 Packing and slot schedule
+-----------------------------
+
+Every cycle one phase reaches the packer, valid or held, so the sample index counts
+``core_clk`` cycles. The packer collects samples 8w to 8w + 7 into word w and writes it to
+address w mod 256 of both delay memories (``u_delay_mem0`` and ``u_delay_mem1``) at once. Each
+memory holds 256 words, which is 2,048 samples or 289 m of range.
+
+The memories run a fixed eight-cycle frame. Slot 0 is the packer's write and slots 1 to 7 are
+reads. Taps 0 to ceil(N/2) - 1 read memory 0 and the others read memory 1. Tap k reads in slot
+(k mod ceil(N/2)) + 1. The remaining slots are free and serve the prefetch of section 6.4.
+Because the schedule is fixed, every tap has the same latency. The slots for N = 8 are shown
+in the following table.
+
+======  ================  ================
+Slot    Memory 0          Memory 1
+======  ================  ================
+0       packer write      packer write
+1       tap 0             tap 4
+2       tap 1             tap 5
+3       tap 2             tap 6
+4       tap 3             tap 7
+5       free              free
+6       free              free
+7       free              free
+======  ================  ================
+
+With N = 10 each memory has two free slots a frame, and with N = 12 one.
+
+4.2 Word buffers
+----------------
+
+Each tap buffers two words of its current delay (the play words) and two words of the delay
+that takes effect at the next commit (the pending words). Every read of a delay memory is
+offered to all of its taps, and every tap also sees the packer's write word. A tap loads any
+word whose address matches one that it is waiting for. The tap selects its sample from the play
+words. The word buffers change at most once in eight cycles and are clock-gated.
+
+4.3 Legal delay maximum
+-----------------------
+
+The delay d of a tap counts samples beyond the minimum delay. Its largest legal value,
+``DELAY_MAX``, is 1,984 samples (280 m). It is the memory depth less the samples held on the
+way from the packer to the tap output, as derived in the following table.
+
+==========================================  =========
+Item                                        Samples
+==========================================  =========
+Delay memory, 256 words                     2,048
+Minimum-delay section, 18 cycles            -18
+Two play words                              -16
+Two pending words                           -16
+Margin, rounding down to whole words        -14
+``DELAY_MAX``, 248 words                    1,984
+==========================================  =========
+
+The margin is more than one eight-cycle frame of the slot schedule. The sequencer clamps a
+record delay above 1,984 to 1,984 and sets ``STATUS.DELAY_CLAMPED``. Without the clamp a larger
+delay would read a word that the packer has already overwritten, and the target would appear
+near the minimum range.
+
+
+5 Doppler accumulators
+======================
+
+Each tap k has a 24-bit accumulator A\ :sub:`k` that adds the sign-extended 18-bit increment of
+its record every cycle. Bus beat n is the beat captured into the scene partition's bus output
+register at edge n. It carries, for each tap,
+
+.. code-block:: text
+
+   tap_phase_k(n) = (P(n - 25 - d_k(n)) + A_k(n)[23:16]) mod 256
+   A_k(n + 1)     = A_k(n) + sext24(inc_k(n))
+
+where d\ :sub:`k`\ (n) and inc\ :sub:`k`\ (n) are the delay and increment of the scene that
+beat n belongs to. The Doppler shift is inc x 1.0625 GHz / 2\ :sup:`24`, which is 63.3 Hz a
+step and at most 8.30 MHz either way.
+
+The accumulators are 0 after a core reset, and every delay and increment is 0 until the first
+commit. A scene switch never resets an accumulator, so the Doppler phase is continuous from one
+scene to the next.
+
+
+6 Scene control
+===============
+
+6.1 Scene tables and records
+----------------------------
+
+Two 256x64 scene tables (``u_table0`` and ``u_table1``) each hold 16 scenes of 16 records.
+Record k of scene s is at address 16s + k, and records with k >= N are never read. One table is
+active and plays, while software writes the other (the shadow) through APB. Each table has its
+own scene count, which is written with the shadow table and swapped with it. The record layout
+is given in the following table.
+
+=======  ============================  ==========================================
+Bits     Field                         Format
+=======  ============================  ==========================================
+10:0     delay beyond the minimum      unsigned, samples, clamped to 1,984
+28:11    Doppler increment             signed
+38:29    amplitude                     unsigned
+50:39    azimuth sine                  signed, 2048 is +1
+62:51    elevation sine                signed, 2048 is +1, final revision only
+63       enable                        1 plays the scatterer
+=======  ============================  ==========================================
+
+6.2 Trigger outcome
+-------------------
+
+A trigger is any cycle in which ``chirp_trig`` is 1. It is sampled at edge T by the same input
+register as the I/Q data. The first of the following rules that applies decides its outcome.
+
+=====  ====================================================================  ======================
+Rule   Condition                                                             Outcome
+=====  ====================================================================  ======================
+1      ``CONTROL.TRIG_ENABLE`` is 0                                          ignored, not counted
+2      fewer than 2,048 samples written since the core reset                 dropped and counted
+3      inside the switch window of an accepted trigger T0 (T0+1 to T0+256)   dropped and counted
+4      no table valid and no swap pending                                    dropped and counted
+5      none of the above                                                     accepted
+=====  ====================================================================  ======================
+
+Rule 2 keeps a scene from playing a partly filled memory after a core reset. Dropped triggers
+are counted in ``DROPPED_TRIGGERS``. The first trigger that can be accepted after a switch is
+at edge T0 + 257.
+
+6.3 Scene switch
+----------------
+
+When a trigger is accepted and a swap was pending before edge T, the tables swap, the scene
+count of the new active table takes effect, the scene index becomes 0, the pending flag clears
+and ``TABLE_VALID`` becomes 1. A swap request that is written in the trigger's own cycle
+therefore waits for the following trigger. Without a pending swap the scene index s advances to
+(s + 1) mod the active scene count.
+
+The sequencer then reads the N records of the scene from the active table, clamps their delays
+and sends each record on the record bus with ``rec_index`` = k, record k at edge T + 5 + k.
+The steering engine relies on this index order. The field ``rec_amplitude``
+carries the amplitude, or 0 when the enable bit is 0, so a disabled scatterer is silent although
+its tap phase still travels. The delays and increments are staged in the taps, and the taps
+prefetch the words of their new delays.
+
+The commit follows the trigger after a fixed 256 cycles. The bus beat captured at edge T + 256
+carries ``scene_commit`` and is the first beat of the new scene. Because the commit travels with
+the data, the new delays, increments and steering values apply to the same sample on all eight
+outputs. At the outputs that beat is sampled at edge T + 267.
+
+6.4 Prefetch
+------------
+
+Near delays are served by the packer's writes of the last frames before the commit, because
+every tap sees the write word. The free slots fetch only words written before the trigger, in
+tap order. With N = 12 each memory serves six taps with two pending words each, which is 12
+reads against 32 free slots in the 256-cycle window. With N = 8 it is 8 reads against 96. The
+fetches end by T + 130 at N = 12 (T + 96 at N = 8), while at ``DELAY_MAX`` the oldest wanted
+word is overwritten no earlier than T + 287, so the fetch order does not matter.
+
+
+7 Steering and pattern correction
+=================================
+
+Once per scene, the steering engine of channel partition p computes a steering phase and an
+effective amplitude for every scatterer k and both of its antennas. Local antenna a (0 or 1) is
+antenna 2p + a of the core. The engine handles one scatterer a cycle in a short pipeline that
+starts when the records arrive. It samples the antenna positions x\ :sub:`a` once at the start of
+each pass. The results are double-buffered and take effect with the commit beat.
+
+The 256x34 pattern table (``u_pattern``) is indexed by ``az_k[11:4]``, the upper eight bits of
+the signed azimuth sine taken as an unsigned number. Each word holds a gain and a phase for both
+antennas, as given in the following table.
+
+=======  ==========  ==================================
+Bits     Field       Format
+=======  ==========  ==================================
+8:0      gain_0      unsigned, 256 is unity
+16:9     phase_0     256 is one turn
+25:17    gain_1      unsigned, 256 is unity
+33:26    phase_1     256 is one turn
+=======  ==========  ==================================
+
+The steering phase and the effective amplitude are
+
+.. code-block:: text
+
+   steer_k,a = (((x_a * az_k) >>> 7) + phase_a) mod 256
+   amp_k,a   = min(1023, (amplitude_k * gain_a) >> 8)
+
+The product of position and sine is 24-bit signed. The shift by 7 converts it to phase units,
+because a position in sixteenths of a wavelength times a sine in units of 1/2048 is 16 x 2048
+/ 256 = 128 times the phase. The effective amplitude can reach 2,041 and is therefore saturated
+at 1,023. After a core reset every steering phase and effective amplitude is 0, so every output
+is 0 until the first commit.
+
+
+8 Synthesis path
+================
+
+8.1 Phase to cosine and sine
+----------------------------
+
+Every cycle, each channel partition forms ph = (tap_phase\ :sub:`k` + steer\ :sub:`k,a`) mod 256
+for every scatterer and antenna. A quarter-wave table of 65 entries,
+T[i] = floor(511 sin(pi i / 128) + 0.5) for i = 0 to 64, gives the sine from the quadrant
+q = ph[7:6] and the index i = ph[5:0] as shown in the following table. The cosine is
+cos10(ph) = sin10((ph + 64) mod 256).
+
+======  =============
+q       sin10(ph)
+======  =============
+0       T[i]
+1       T[64 - i]
+2       -T[i]
+3       -T[64 - i]
+======  =============
+
+The table contents are listed below, eight entries a row.
+
+=======  =====  =====  =====  =====  =====  =====  =====  =====
+i        +0     +1     +2     +3     +4     +5     +6     +7
+=======  =====  =====  =====  =====  =====  =====  =====  =====
+0        0      13     25     38     50     63     75     87
+8        100    112    124    136    148    160    172    184
+16       196    207    218    230    241    252    263    273
+24       284    294    304    314    324    334    343    352
+32       361    370    379    387    395    403    410    418
+40       425    432    438    445    451    456    462    467
+48       472    477    481    485    489    492    496    499
+56       501    503    505    507    509    510    510    511
+64       511
+=======  =====  =====  =====  =====  =====  =====  =====  =====
+
+8.2 Products and adder trees
+----------------------------
+
+Each scatterer contributes I\ :sub:`k` = cos10(ph) x amp\ :sub:`k,a` and Q\ :sub:`k` =
+sin10(ph) x amp\ :sub:`k,a`. The multipliers take a 10-bit signed and a 10-bit unsigned operand.
+The largest product magnitude is 511 x 1,023 = 522,753, below 2\ :sup:`19`, so a product fits
+in 20 bits signed. The sums SI and SQ over all N scatterers reach at most 12 x 522,753 =
+6,273,036, below 2\ :sup:`23`, so a 24-bit signed sum never overflows for any accepted N. Each
+antenna has one tree for I and one for Q, so a channel partition has four N-input trees of two
+register stages each.
+
+8.3 Scaling, rounding and saturation
+------------------------------------
+
+Each antenna has its own shift s (0 to 15) in ``OUT_SHIFT``. The sum S is scaled and rounded
+half up as
+
+.. code-block:: text
+
+   r = S                            when s = 0
+   r = (S + (1 << (s - 1))) >>> s   otherwise
+
+and r is saturated to the range -8,192 to 8,191. The output word is ``{Q[13:0], I[13:0]}``. A
+single full-scale scatterer needs s >= 6 to stay clear of saturation (522,753 / 64 = 8,168),
+and eight aligned full-scale scatterers need s >= 9.
+
+
+9 Pipeline and latency
+======================
+
+The pipeline from an input beat to its contribution at the minimum delay is given in the
+following table. Input beat m at delay d contributes to the output beat that the receiver
+samples at edge m + 36 + d on all eight outputs. The specification's bound is 44 cycles, so
+eight cycles are kept for repairs that placed timing may call for.
+
+=========  ==================================================  =========  ===============
+Level      Stage                                               Cycles     Capture edge
+=========  ==================================================  =========  ===============
+scene      input register                                      1          m
+scene      quadrant fold and rotation 0                        1          m + 1
+scene      rotations 1 to 8, rounding and held phase           5          m + 6
+scene      packing, memory write, slot wait, read, read        18         m + 24
+           register, word buffer, sample select
+scene      Doppler add and bus output register                 1          m + 25
+top        repeater register beside each channel partition     1          m + 26
+channel    input register                                      1          m + 27
+channel    steering phase add                                  1          m + 28
+channel    cosine and sine table                               1          m + 29
+channel    amplitude multiply                                  2          m + 31
+channel    adder trees                                         2          m + 33
+channel    scale, round, saturate and output register          1          m + 34
+top        output alignment register                           1          m + 35
+total                                                          36
+=========  ==================================================  =========  ===============
+
+Bus beat n therefore reaches the receiver at edge n + 11, and the commit beat of a trigger at
+edge T is sampled at edge T + 267.
+
+Every partition port is registered on both sides of the boundary, with one exception. The I/Q
+and trigger inputs of ``u_scene`` come straight from the die's west pins and are registered only
+inside ``u_scene``. Its input budget there is the specification's 380 ps plus 40 ps for the
+top's wire, 420 ps in all.
+
+Every ``m_axis_rx*_tvalid`` rises on the first output beat after the pipeline has filled from a
+core reset and then stays at 1, because each output sample mixes echoes of inputs of different
+ages. The edge on which it rises is given in *Malton-RTE Echo-Synthesis Core: Interface*,
+section 2.2.
+
+
+10 Clocks, resets and modes
+===========================
+
+10.1 Clocks and modes
+---------------------
+
+The core has two clocks, given in the following table.
+
+=============  ===================  ===================  ============================
+Clock          ``func`` period      ``shift`` period     Relation
+=============  ===================  ===================  ============================
+``core_clk``   0.941 ns             10 ns                data path and configuration
+``apb_pclk``   10 ns                10 ns                asynchronous to ``core_clk``
+=============  ===================  ===================  ============================
+
+In ``func`` both clocks run at their own periods and the two clock groups are asynchronous. In
+``shift`` both run at 10 ns, ``test_mode`` is 1 and ``scan_en`` is a timed input that selects
+shift or capture. Setup is timed at SS, 0.63 V and 100 C, hold also at FF. The setup
+uncertainty is 28 ps, the hold uncertainty 8 ps, and OCV is 5% early and late. The SRAM macros
+carry a derate of 10% each way instead, because the kit gives them a typical view only.
+
+Every crossing between the clocks ends in a two-flop synchronizer (``rte_sync``), or on data
+that a synchronized four-phase handshake holds still. The crossing paths are bounded at one
+``core_clk`` period, and their hold is not timed.
+
+10.2 Resets
+-----------
+
+Core flops use a synchronous active-low reset, because no ASAP7 scan flop has an asynchronous
+reset. Pure data-path registers (pipeline data, SRAM data paths and word buffers) have no
+reset. Only the two reset synchronizers (``rte_reset_sync``) use asynchronous-reset cells. In
+``test_mode`` both synchronizers and the stretch of the core reset are bypassed, so the ports
+control the resets, the core reset through one register.
+
+The core reset passes through a two-flop synchronizer with asynchronous assertion. A counter
+then holds the core domain in reset for 64 ``core_clk`` cycles after the synchronizer
+releases, which is more than six ``apb_pclk`` periods, so the APB side sees every core reset
+however short its pulse. The result is registered in the top (``core_rst_n_q``), drives the
+top's own core flops, and reaches each partition's ``rst_n`` port, where it is registered once
+on entry. The APB reset passes through its own two-flop synchronizer to the APB flops.
+
+10.3 Core reset alone
+---------------------
+
+A core reset returns the configuration registers, the accumulators, the held phase, the
+sequencer and the status to their reset values. The contents of the scene and pattern tables
+are kept, but ``TABLE_VALID`` and ``ACTIVE_TABLE`` are 0 afterwards, so a table plays again
+only after a swap. While the core is in reset, input beats and triggers are ignored, every
+``m_axis_rx*_tvalid`` is 0, and an APB access to a core-side address ends with ``PSLVERR`` and
+no effect. The APB side keeps running, and the identification register can still be read.
+
+10.4 APB reset alone
+--------------------
+
+While only the APB side is in reset, the core keeps playing its scene and keeps every
+configuration value. A pending APB access is abandoned by the APB side, and the core completes
+any access that it had already started. After the APB reset the APB side raises a new request
+only once its synchronized acknowledge is low, so the handshake cannot fall out of step.
+
+The outcomes that each reset gives at the ports are listed in *Malton-RTE Echo-Synthesis Core:
+Interface*, sections 5 and 6.
+
+
+11 Test
+=======
+
+The design has full scan. Each level has eight scan chains in the ``core_clk`` domain. The top
+stitches chain k of ``u_scene``, of ``u_channel0`` to ``u_channel3`` and of its own core flops
+into top-level chain k, from ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 7. The
+``apb_pclk`` flops form chain 8 (``scan_in[8]`` to ``scan_out[8]``). No chain mixes clocks. The
+first stages of the synchronizers are left out of scan, so no chain ends on one. The scan ports of the partitions are declared in the
+RTL, and the flow replaces the flops by scan flops and stitches the chains.
+
+Clock gates are ``ICGx*_ASAP7_75t_*`` cells behind the wrapper ``rte_clock_gate``, with the test
+enable driven by ``scan_en``. They gate the tap word buffers, the record and steering registers
+and the configuration registers. The per-cycle pipeline is not gated.
+
+The SRAM wrappers are simulated with the project's own plain-overwrite model of each macro,
+because the kit's models OR each write into the old word and start with unknown contents. The
+project's models start at 0 and return the old word on a read during a write, as the macros
+do.
+
+Scan shift is checked by a simulation through every chain, and a short four-state simulation
+(Icarus) checks that no control output is unknown after reset. Neither has been run yet.
+
+
+12 Floorplan and clocking
+=========================
+
+12.1 Arrangement
+----------------
+
+The die is a portrait rectangle of about 1.5:1. The arrangement follows the data flow from west
+to east, as given in the following table.
+
+=========================  =====================================  =====================================
+Region                     Place                                  Contents
+=========================  =====================================  =====================================
+``u_scene``                west column, above the APB region      input conversion, delay memories,
+                                                                  taps, scene tables
+APB region (top)           south-west corner                      APB slave, crossing, configuration
+                                                                  router, reset synchronizers
+spine (top)                channel between ``u_scene`` and the    tap-phase and record buses, repeater
+                           channel column                         registers
+``u_channel0`` to          east column, stacked from south to     two antennas each
+``u_channel3``             north, all in R0
+east strip (top)           between the channel column and the     output alignment registers
+                           east edge
+=========================  =====================================  =====================================
+
+The channels between partitions are at most 10 um wide and carry only top routing, repeaters
+and the repeater registers. Every channel partition has its inputs on its west side and its
+outputs on its east side, so the four copies share one pin placement and one set of port
+budgets. The scene partition has its I/Q, trigger and clock pins on its west edge north of the
+SRAM column, its configuration, reset and scan pins on its south edge facing the APB region, and
+its bus outputs on its east edge facing the spine. The top pins are placed by edge as follows: the I/Q stream, trigger, ``core_clk`` and
+``core_rst_n`` on the west edge, the eight output streams on the east edge, and APB, scan and
+``test_mode`` on the south edge.
+
+12.2 Macros
+-----------
+
+The macros are placed as given in the following table. Their sizes are taken from the kit's
+LEF, and both macros have their signal pins on their own west edge.
+
+=================  ====================  ===============  ==============  ================================
+Instance           Macro                 Size (um)        Orientation     Place
+=================  ====================  ===============  ==============  ================================
+``u_delay_mem0``   ``fakeram_256x64``    16.72 x 42.00    mirrored (MY)   ``u_scene`` west column, north
+``u_delay_mem1``   ``fakeram_256x64``    16.72 x 42.00    mirrored (MY)   below ``u_delay_mem0``
+``u_table0``       ``fakeram_256x64``    16.72 x 42.00    mirrored (MY)   below ``u_delay_mem1``
+``u_table1``       ``fakeram_256x64``    16.72 x 42.00    mirrored (MY)   ``u_scene`` west column, south
+``u_pattern``      ``fakeram7_256x34``   8.93 x 42.00     R0              each channel, north-east corner
+=================  ====================  ===============  ==============  ================================
+
+The four scene macros form one column of 168 um against the west boundary of ``u_scene``,
+with their pins facing east into the logic. The I/Q and trigger pins enter ``u_scene`` on its
+west boundary north of the column, beside the CORDIC. In each channel partition the pattern table sits in the
+north-east corner with its pins toward the steering engine, and at least 14 um of rows are kept
+below it, so a channel partition is at least 56 um tall.
+
+12.3 Sizes and margins
+----------------------
+
+The core area of each partition is its standard-cell area after the scan swap plus its macro
+area, divided by its target utilization. The scan swap replaces every ``DFFHQNx1``
+(0.2916 um\ :sup:`2`) by an ``SDFHx1`` (0.3645 um\ :sup:`2`), which adds 0.0729 um\ :sup:`2` a
+flop. The synchronizer flops keep ``DFFHQNx1`` and stay out of scan. The width is rounded up to
+four sites (0.216 um), and each partition's die adds four rows (1.08 um) on every side. The
+figures of the synthesis with N = 8 are given in the following table. The flow recomputes them
+from each netlist, so they move with the RTL.
+
+===============  ==========  =======  ==========  ======  ========  ================  ================
+Level            Cells um2   Flops    Macros um2  Target  Core um2  Core W x H (um)   Die W x H (um)
+                 with scan
+===============  ==========  =======  ==========  ======  ========  ================  ================
+``rte_channel``  4,139.4     3,633    375.1       52%     8,682     129.82 x 66.96    131.98 x 69.12
+``rte_scene``    2,392.0     4,089    2,809.0     56%     9,291     34.78 x 267.57    36.94 x 269.73
+===============  ==========  =======  ==========  ======  ========  ================  ================
+
+The channel partition is sized at 52% for the base until the trial synthesis of the final
+revision gives its outline at 56% (section 14). Every SRAM keeps a ring of 2.16 um (eight rows)
+free of rows. The top's arrangement follows from the partitions, as given in the following
+table.
+
+==============================================  =====================================
+Figure                                          Derivation
+==============================================  =====================================
+channel between channel partitions              2.16 um
+channel column, top core height                 4 x 69.12 + 3 x 2.16 + 0.27 =
+                                                283.23 um
+APB region below ``u_scene``                    283.23 - 269.73 - 2.16 = 11.34 um
+spine                                           9.72 um, limit 10 um
+east strip                                      8.10 um
+top core width                                  36.94 + 9.72 + 131.98 + 8.10 =
+                                                186.7 um
+die, with 2.16 um on every side                 191.05 x 287.55 um, ratio 1.505
+==============================================  =====================================
+
+The channel column holds one spare row (0.27 um), because each copy is placed with its pins on
+track. The channel partition's core height and the scene partition's height were chosen
+together. For a trial channel core height, the channel width follows from its area, and the
+scene takes the height that the column leaves above an APB region of at least 40 rows. A channel
+core height of 66.96 um brings the die nearest 1.5:1. It leaves 24.96 um of rows below the
+pattern table, against the 14 um required. The scene partition keeps 99.6 um above its 168 um
+macro column for the I/Q pins and the CORDIC. The east strip holds the 8 x 29 output alignment
+flops.
+
+The die is larger than the first estimate of 170 by 255 um, mainly because the channel
+partition synthesized to 28,672 cells against the estimated 23,000. These figures are not final.
+They are recomputed from the netlists that are signed off, and the outline freezes at sign-off
+of the base.
+
+12.4 Clock tree
+---------------
+
+The top's clock tree drives the five partition clock pins and the top's own flops. The repeater
+and output registers of the top are balanced to the partitions' internal insertion delay, so
+the boundary registers see the same clock arrival on both sides. ``apb_pclk`` has its own small
+tree in the APB region.
+
+
+13 Power grid and IR drop
+=========================
+
+The grid follows the routing layers of each level, as given in the following table.
+
+=============  ==============  ==========================  =====================
+Level          Signal layers   Grid                        Supply pins
+=============  ==============  ==========================  =====================
+partitions     M1 to M6        M1 and M2 rails, M5 and M6  M6
+                               straps
+top            M1 to M7        adds M7, M8 and M9 straps   M9 straps
+=============  ==============  ==========================  =====================
+
+The chip's grid continues on M8 and M9, and the top's supply pins are its M9 straps. The
+specification's static IR-drop limit of 3% per rail is split between the levels, because their
+drops add. The top's grid takes 1.5% and each partition 1.5%.
+
+The analysis assumes 4 mW for each 256x64 macro and 2 mW for each 256x34 macro. The kit's
+Liberty already gives each of these macros about 3 mW at 1.0625 GHz from its clock pin, and
+sign-off adds ``power.macro_mw`` to that. The settings are given in the following table.
+
+===================  ==========  =================  ======================
+Macro                Assumed     From Liberty       ``power.macro_mw``
+===================  ==========  =================  ======================
+``fakeram_256x64``   4 mW        about 2.9 mW       1.1 mW
+``fakeram7_256x34``  2 mW        about 2.9 mW       0
+===================  ==========  =================  ======================
+
+
+14 Cells and utilization
+========================
+
+Flops, the clock tree and most logic use LVT and RVT cells. SLVT is kept for the worst paths
+and planned at no more than 25% of the cells at each level, against the specification's limit
+of 32%.
+
+The utilization is 56% in both partitions with the final revision. The final revision adds
+about 8% of 121,000 cells, that is about 9,700 cells, nearly all in the four channel
+partitions. Each copy then grows by 9 to 10.5%, so a channel outline sized for the base at 52%
+would reach about 57% with the final revision. The channel outline is therefore taken from a
+trial synthesis of the final revision at 56%, which puts the base channel partition near 51
+to 52%. The top's regions are sized to their own logic.
+
+
+15 Final revision
+=================
+
+The final revision adds elevation steering. The steering phase becomes
+
+.. code-block:: text
+
+   steer_k,a = (((x_a * az_k) >>> 7) + ((y_a * el_k) >>> 7) + phase_a) mod 256
+
+with the vertical position y\ :sub:`a` from ``ANT_Y0`` and ``ANT_Y1``, and the pattern table is
+indexed by ``{az_k[11:8], el_k[11:8]}``. ``REVISION`` becomes 2. The elevation field, its record
+bus bits and the vertical position registers exist in the base, so no pin moves.
+
+The final revision is kept as a patch set that the build applies to a copy of the RTL and
+testbench. It is rebuilt in the base's frozen outline, pins and macro placement, and everything
+else may be rebuilt. Each level's sign-off configuration has the variants ``base`` and ``drop``.
+
+
+16 References
+=============
+
+[1] P. E. Pace, S. Ekestorm, C. Karow and D. Fouts, *An All-Digital Image Synthesizer for
+Countering High-Resolution Imaging Radars*, Naval Postgraduate School, technical report
+NPS-EC-00-005.
