@@ -1,0 +1,19 @@
+=====================================
+Malton-RTE Echo-Synthesis Core: Runs
+=====================================
+
+1 Run Table
+===========
+
+Every flow run that decided something is listed in the following table, newest last. Timing is
+setup at SS (0.63 V, 100 C) with 5% derates and 28 ps of uncertainty unless the record says
+otherwise. A dash means that the stage was not reached.
+
+=====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================
+Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      Overflow  DRC    Cells       Record
+=====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================
+1      2026-12-19  all          synthesis       \-         \-        \-        \-        \-     167,080     ``first_synthesis.rst``
+2      2026-12-19  rte_channel  placement       +0.8       0         \-        \-        \-     29,032      ``placement.rst``
+2      2026-12-19  rte_scene    placement       +0.1       0         \-        \-        \-     13,976      ``placement.rst``
+2      2026-12-19  rte_core     placement       +71.9      0         \-        \-        \-     2,805 own   ``placement.rst``
+=====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================
