@@ -50,6 +50,7 @@
       "+test=core_reset",
       "+test=reset_pulses",
       "+test=apb_reset",
+      "+test=test_mode +period_ns=10",
       "+test=collisions",
       "+test=registers"
     ],

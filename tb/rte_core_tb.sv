@@ -59,6 +59,7 @@ module rte_core_tb;
   logic [23:0] s_axis_iq_tdata  = '0;
   logic        s_axis_iq_tvalid = 1'b0;
   logic        chirp_trig       = 1'b0;
+  logic        test_mode        = 1'b0;
   logic [15:0] apb_paddr        = '0;
   logic        apb_psel         = 1'b0;
   logic        apb_penable      = 1'b0;
@@ -106,7 +107,7 @@ module rte_core_tb;
     .scan_in           (9'b0),
     .scan_out          (scan_out),
     .scan_en           (1'b0),
-    .test_mode         (1'b0)
+    .test_mode         (test_mode)
   );
 
   // ==========================================================================
@@ -207,6 +208,8 @@ module rte_core_tb;
   bit core_low_seen     = 1'b0;
   bit valid_risen       = 1'b0;
   bit valid_armed       = 1'b0;
+  int valid_early       = VALID_EARLY;
+  int valid_late        = VALID_LATE;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -219,6 +222,8 @@ module rte_core_tb;
     end else if (core_low_seen) begin
       core_release_edge = core_edge;
       core_low_seen     = 1'b0;
+      valid_early       = test_mode ? VALID_EARLY - BYPASS_EDGES : VALID_EARLY;
+      valid_late        = test_mode ? VALID_LATE - BYPASS_EDGES : VALID_LATE;
     end
   end
 
@@ -240,11 +245,11 @@ module rte_core_tb;
       end else if (!valid_risen) begin
         if (rx_tvalid == 8'hFF) begin
           valid_risen = 1'b1;
-          if (core_edge - core_release_edge < VALID_EARLY || core_edge - core_release_edge > VALID_LATE) begin
+          if (core_edge - core_release_edge < valid_early || core_edge - core_release_edge > valid_late) begin
             report_error($sformatf("tvalid rose %0d edges after the core reset release",
                                    core_edge - core_release_edge));
           end
-        end else if (core_edge - core_release_edge > VALID_LATE) begin
+        end else if (core_edge - core_release_edge > valid_late) begin
           report_error("tvalid did not rise after the core reset");
           valid_risen = 1'b1;
         end
@@ -287,6 +292,7 @@ module rte_core_tb;
   } apb_request_t;
 
   apb_request_t apb_requests [$];
+  int           apb_abandon_lag = 0;
   event         apb_setup_event;
   int           apb_issued           = 0;
   int           apb_completed        = 0;
@@ -339,8 +345,12 @@ module rte_core_tb;
         @(negedge apb_pclk);
       end
 
-      // Abandon on APB reset
+      // Abandon on APB reset, late like a master that synchronizes its own reset
       if (apb_result_abandoned) begin
+        if (apb_abandon_lag > 0) begin
+          repeat (apb_abandon_lag) @(posedge apb_pclk);
+          @(negedge apb_pclk);
+        end
         apb_psel    = 1'b0;
         apb_penable = 1'b0;
       end else begin
@@ -907,6 +917,37 @@ module rte_core_tb;
   endtask
 
   // ==========================================================================
+  // Output shift
+  // ==========================================================================
+
+  // Every antenna takes each shift once, so each rounding offset is used
+  task automatic test_output_shift();
+    int         trigger_edge;
+    logic [3:0] low_shift;
+    logic [3:0] high_shift;
+
+    reset_both();
+    stimulus_iq    = IQ_BEFORE;
+    stimulus_valid = 1'b1;
+    configure_static(1);
+    start_first_table();
+    trigger_edge = first_trigger_edge();
+    schedule_trigger(trigger_edge);
+    wait_edge(trigger_edge + COMMIT_OUTPUT + 2);
+
+    for (int step = 0; step < 16; step++) begin
+      for (int p = 0; p < 4; p++) begin
+        low_shift  = 4'(step + 3 * p);
+        high_shift = 4'(step + 3 * p + 8);
+        apb_write(channel_address(p, OFFSET_OUT_SHIFT), {24'b0, high_shift, low_shift});
+        reference.shifts[2*p]   = low_shift;
+        reference.shifts[2*p+1] = high_shift;
+      end
+      check_static(core_edge + 20, core_edge + 20, 1, 0, IQ_BEFORE, $sformatf("output shift step %0d", step));
+    end
+  endtask
+
+  // ==========================================================================
   // Core reset alone
   // ==========================================================================
 
@@ -1093,7 +1134,10 @@ module rte_core_tb;
     int          reset_trigger;
     int          last_trigger;
     logic [11:0] pending_value = 12'h2B7;
+    logic [11:0] idle_value    = 12'h5C3;
     logic [11:0] vertical;
+    int          offset;
+    bit          late_master;
     pattern_t    entry;
 
     reset_both();
@@ -1177,10 +1221,21 @@ module rte_core_tb;
     end
 
     // One-cycle APB resets swept across a core-side read. The next read must not take the answer
-    // left over from the abandoned one.
-    for (int offset = 0; offset < 60; offset += 3) begin
+    // left over from the abandoned one. In the second half the master drops the read two cycles
+    // late and then leaves a write on the idle bus, which must not take effect.
+    for (int trial = 0; trial < 40; trial++) begin
+      offset          = 3 * (trial % 20);
+      late_master     = trial >= 20;
+      apb_abandon_lag = late_master ? 2 : 0;
       fork
-        apb_access(1'b0, channel_address(0, OFFSET_ANT_X0), 32'h0, 1'b0, data, error, abandoned);
+        begin
+          apb_access(1'b0, channel_address(0, OFFSET_ANT_X0), 32'h0, 1'b0, data, error, abandoned);
+          if (late_master) begin
+            apb_paddr  = channel_address(3, OFFSET_ANT_Y1);
+            apb_pwrite = 1'b1;
+            apb_pwdata = {20'b0, idle_value};
+          end
+        end
         begin
           @(apb_setup_event);
           @(posedge apb_pclk);
@@ -1191,8 +1246,13 @@ module rte_core_tb;
           apb_presetn = 1'b1;
         end
       join
+      apb_abandon_lag = 0;
       if (!abandoned && (error || data[11:0] !== POSITION[0])) begin
         report_error($sformatf("read before an APB reset at %0d ns: %08h, PSLVERR %0b", offset, data, error));
+      end
+      if (late_master) begin
+        repeat (10) @(posedge apb_pclk);
+        apb_check(channel_address(3, OFFSET_ANT_Y1), 32'h0F7, 32'hFFF);
       end
       apb_check(channel_address(1, OFFSET_OUT_SHIFT), {24'b0, SHIFT[3], SHIFT[2]}, 32'hFF, 1'b0, 1'b1);
       apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0, 1'b1);
@@ -1206,6 +1266,93 @@ module rte_core_tb;
                  "after APB reset, scene 1");
     check_static(last_trigger + COMMIT_OUTPUT, last_trigger + COMMIT_OUTPUT + 100, 1, 0, IQ_BEFORE,
                  "after APB reset, scene 0");
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  task automatic test_test_mode();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic        error;
+    bit          abandoned;
+    int          trigger_edge;
+    int          quiet_from;
+
+    // Both resets straight from the ports. The run takes a 10 ns core clock as in shift mode, where
+    // a back-to-back access still meets the last acknowledge and must wait for it to fall.
+    test_mode = 1'b1;
+    reset_both();
+    apb_check(ADDR_ID, ID_VALUE);
+    wait_core_side();
+    stimulus_iq    = IQ_BEFORE;
+    stimulus_valid = 1'b1;
+    configure_static(2);
+    start_first_table();
+    trigger_edge = first_trigger_edge();
+    schedule_trigger(trigger_edge);
+    check_zero(trigger_edge + COMMIT_OUTPUT - 10, trigger_edge + COMMIT_OUTPUT - 1, "test mode, before the commit");
+    check_static(trigger_edge + COMMIT_OUTPUT, trigger_edge + COMMIT_OUTPUT + 40, 1, 0, IQ_BEFORE,
+                 "test mode, first commit");
+
+    // APB reset across a core-side read
+    fork
+      apb_access(1'b0, channel_address(2, OFFSET_OUT_SHIFT), 32'h0, 1'b0, data, error, abandoned);
+      begin
+        @(apb_setup_event);
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        #0.6;
+        apb_presetn = 1'b0;
+        repeat (8) @(posedge apb_pclk);
+        #2.0;
+        apb_presetn = 1'b1;
+      end
+    join
+    if (!abandoned) begin
+      report_error("test mode: APB access not abandoned by the APB reset");
+    end
+    apb_check(channel_address(1, OFFSET_OUT_SHIFT), {24'b0, SHIFT[3], SHIFT[2]}, 32'hFF, 1'b0, 1'b1);
+    apb_check(ADDR_CONTROL, 32'h1, 32'h1, 1'b0, 1'b1);
+
+    // One-cycle APB reset just after a read has crossed, then at once a read of another register,
+    // which must not take the answer of the abandoned one. The idle cycles let the last
+    // acknowledge fall first, so that the read crosses without waiting.
+    repeat (10) @(posedge apb_pclk);
+    fork
+      begin
+        apb_access(1'b0, channel_address(2, OFFSET_OUT_SHIFT), 32'h0, 1'b0, data, error, abandoned);
+        wait (apb_presetn);
+        apb_check(channel_address(1, OFFSET_OUT_SHIFT), {24'b0, SHIFT[3], SHIFT[2]}, 32'hFF, 1'b0, 1'b1);
+      end
+      begin
+        @(apb_setup_event);
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        #0.6;
+        apb_presetn = 1'b0;
+        @(posedge apb_pclk);
+        #1.0;
+        apb_presetn = 1'b1;
+      end
+    join
+    if (!abandoned) begin
+      report_error("test mode: APB access not abandoned by the one-cycle APB reset");
+    end
+    apb_check(ADDR_CONTROL, 32'h1, 32'h1, 1'b0, 1'b1);
+
+    // Short core reset in mid-traffic
+    core_reset_pulse(12.0);
+    quiet_from = core_release_edge + valid_late + 2;
+    check_zero(quiet_from, quiet_from + 200, "test mode, after the core reset");
+    apb_read_retry(ADDR_STATUS, status);
+    if (status[7:0] !== 8'h00) begin
+      report_error($sformatf("test mode: STATUS after the core reset %08h", status));
+    end
+    apb_check(ADDR_CONTROL, 32'h0, 32'h1);
+    apb_check(channel_address(2, OFFSET_OUT_SHIFT), 32'h0, 32'hFF);
+    apb_check(channel_address(3, OFFSET_ANT_X1), 32'h0, 32'hFFF);
   endtask
 
   // ==========================================================================
@@ -1278,7 +1425,10 @@ module rte_core_tb;
     logic [11:0] written_position;
     logic [11:0] new_position;
     logic [7:0]  entry_index;
+    logic [7:0]  other_index;
     pattern_t    entry;
+    pattern_t    other;
+    bit          late_cut;
     int          targets [$];
     int          coarse_trials;
     int          early_lag;
@@ -1482,20 +1632,33 @@ module rte_core_tb;
       expect_state(capture_after, active_table, scene, $sformatf("pattern read lag %0d after commit", lag));
     end
 
-    // Pattern reads during the steering pass, cut by a one-cycle APB reset
+    // Pattern reads during the steering pass, cut by a one-cycle APB reset before or after the
+    // request has crossed. Each is followed at once by a read of another entry.
     for (int target = -24; target <= 6; target += 2) begin
       entry_index  = PATTERN_INDEX[(target + 24) % PATTERN_ENTRIES];
       entry        = reference.patterns[1][entry_index];
+      other_index  = PATTERN_INDEX[(target + 25) % PATTERN_ENTRIES];
+      other        = reference.patterns[1][other_index];
+      late_cut     = ((target / 2) % 2) != 0;
       trigger_edge = (core_edge + 80 > trigger_edge + 300) ? core_edge + 80 : trigger_edge + 300;
       schedule_trigger(trigger_edge);
       wait_apb_slot(trigger_edge + target);
       fork
-        apb_access(1'b0, pattern_address(1, int'(entry_index)), 32'h0, 1'b0, data, error, abandoned);
+        begin
+          apb_access(1'b0, pattern_address(1, int'(entry_index)), 32'h0, 1'b0, data, error, abandoned);
+          wait (apb_presetn);
+          apb_check(pattern_address(1, int'(other_index)), other[31:0]);
+        end
         capture_setup_edge();
         begin
           @(apb_setup_event);
           @(posedge apb_pclk);
-          #2.0;
+          if (late_cut) begin
+            @(posedge apb_pclk);
+            #0.6;
+          end else begin
+            #2.0;
+          end
           apb_presetn = 1'b0;
           @(posedge apb_pclk);
           #3.0;
@@ -1528,6 +1691,7 @@ module rte_core_tb;
                                    16'h4014, 16'h47FC, 16'h5020, 16'h7400, 16'h8000, 16'hC000, 16'hFFFC};
     logic [11:0] position;
     int          trigger_edge;
+    int          entry_number;
     record_t     record;
 
     reset_both();
@@ -1637,6 +1801,26 @@ module rte_core_tb;
     end
     apb_check(pattern_address(3, 255) + 16'h4, 32'h0, 32'h0);
 
+    // Walking address bits in every table
+    for (int bit_index = 0; bit_index <= 8; bit_index++) begin
+      entry_number = (bit_index == 8) ? 0 : (1 << bit_index);
+      for (int p = 0; p < 4; p++) begin
+        apb_write(pattern_address(p, entry_number), 32'h5A00_0000 | 32'(256 * p + entry_number));
+        apb_write(pattern_address(p, entry_number) + 16'h4, 32'(bit_index % 4));
+      end
+      apb_write(table_address(entry_number), 32'h5A5A_0000 | 32'(entry_number));
+      apb_write(table_address(entry_number) + 16'h4, 32'h0000_1000 | 32'(bit_index));
+    end
+    for (int bit_index = 0; bit_index <= 8; bit_index++) begin
+      entry_number = (bit_index == 8) ? 0 : (1 << bit_index);
+      for (int p = 0; p < 4; p++) begin
+        apb_check(pattern_address(p, entry_number), 32'h5A00_0000 | 32'(256 * p + entry_number));
+        apb_check(pattern_address(p, entry_number) + 16'h4, 32'(bit_index % 4), 32'h3);
+      end
+      apb_check(table_address(entry_number), 32'h5A5A_0000 | 32'(entry_number));
+      apb_check(table_address(entry_number) + 16'h4, 32'h0000_1000 | 32'(bit_index));
+    end
+
     // Refused writes during a swap
     record           = static_record(0, 0);
     record.delay     = 11'd2047;
@@ -1713,6 +1897,7 @@ module rte_core_tb;
       "amplitude": begin
         watchdog_limit = 300us;
         test_cases("amplitude_gain", "saturation");
+        test_output_shift();
       end
       "delay_limits": begin
         watchdog_limit = 200us;
@@ -1733,6 +1918,10 @@ module rte_core_tb;
       "apb_reset": begin
         watchdog_limit = 200us;
         test_apb_reset();
+      end
+      "test_mode": begin
+        watchdog_limit = 100us;
+        test_test_mode();
       end
       "collisions": begin
         watchdog_limit = 500us;

@@ -40,6 +40,9 @@ package rte_tb_pkg;
   localparam int VALID_EARLY   = 100;
   localparam int VALID_LATE    = 108;
 
+  // Test mode skips the two-flop synchronizer and the 64-cycle stretch
+  localparam int BYPASS_EDGES  = 66;
+
   localparam int MAX_SCATTERERS = 16;
 
   // ==========================================================================
