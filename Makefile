@@ -19,11 +19,11 @@ rtl_files = $(shell python3 scripts/design_files.py designs/$(1).json)
 SYNTH_SCRIPTS := flow/synth.tcl flow/platform.tcl flow/settings.tcl
 STAGE_SCRIPTS := flow/common.tcl flow/platform.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn place images cases ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt drt final images cases ci signoff clean FORCE
 .PHONY: check-floorplan check-floorplan-bad early design-bench
 .PHONY: handoff gds lef lib netlist spef sdc
 
-all: place images
+all: gds images
 
 # ----------------------------------------------------------------------------
 # Flow stages of each level
@@ -57,47 +57,99 @@ $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb $(3) FORCE
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	LEVEL=$(1) $(OPENROAD) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1 || (tail -20 $(BUILD)/$(1)/place.log; false)
 
+# Stages after placement read the previous checkpoint and write their own
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(3) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(3) flow/cts.tcl flow/balance.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	LEVEL=$(1) $(OPENROAD) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 || (tail -20 $(BUILD)/$(1)/cts.log; false)
+
+$(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb $(3) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/cts.odb $(3) flow/grt.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
+	LEVEL=$(1) $(OPENROAD) flow/grt.tcl > $(BUILD)/$(1)/grt.log 2>&1 || (tail -20 $(BUILD)/$(1)/grt.log; false)
+
+$(BUILD)/$(1)/drt.stamp: $(BUILD)/$(1)/grt.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/grt.odb flow/drt.tcl $(STAGE_SCRIPTS)
+
+$(BUILD)/$(1)/drt.odb: $(BUILD)/$(1)/drt.stamp
+	LEVEL=$(1) $(OPENROAD) flow/drt.tcl > $(BUILD)/$(1)/drt.log 2>&1 || (tail -20 $(BUILD)/$(1)/drt.log; false)
+
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/drt.odb $(3) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/drt.odb $(3) flow/eco.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	LEVEL=$(1) $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco.log; false)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(3) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/eco.odb $(3) flow/finish.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.stamp
+	LEVEL=$(1) $(OPENROAD) flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || (tail -20 $(BUILD)/$(1)/finish.log; false)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(4)
+	$$$$PYTHON_EXE flow/gds.py $(1) > $(BUILD)/$(1)/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/gds.log; false)
+
+# Pictures of the placed and the final layout
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl flow/image.py
-	LEVEL=$(1) $(OPENROAD) flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1
-	$$$$PYTHON_EXE flow/image.py $(1)
+	LEVEL=$(1) STAGE=place $(OPENROAD) flow/image.tcl > $(BUILD)/$(1)/image_place.log 2>&1
+	$$$$PYTHON_EXE flow/image.py $(1) place
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/image.tcl flow/image.py
+	LEVEL=$(1) STAGE=final $(OPENROAD) flow/image.tcl > $(BUILD)/$(1)/image_final.log 2>&1
+	$$$$PYTHON_EXE flow/image.py $(1) final
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/pdn.odb
 place-$(1): $(BUILD)/$(1)/place.odb
-image-$(1): $(BUILD)/$(1)/place.png
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) image-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+grt-$(1): $(BUILD)/$(1)/grt.odb
+drt-$(1): $(BUILD)/$(1)/drt.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+image-$(1): $(BUILD)/$(1)/place.png $(BUILD)/$(1)/final.png
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) drt-$(1) eco-$(1) final-$(1) gds-$(1) image-$(1)
 endef
 
-# Partitions hand the top an abstract of their placed layout
-PARTITION_LEFS := $(BUILD)/rte_scene/rte_scene.lef $(BUILD)/rte_channel/rte_channel.lef
-PARTITION_LIBS := $(foreach level,rte_scene rte_channel,$(foreach corner,ss tt ff,$(BUILD)/$(level)/$(level)_$(corner).lib))
+# Partitions hand the top an abstract of their routed layout; CI's early run
+# of the top reads views of their placed layout instead
+PARTITIONS     := rte_scene rte_channel
+PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+PARTITION_LIBS := $(foreach level,$(PARTITIONS),$(foreach corner,ss tt ff,$(BUILD)/$(level)/$(level)_$(corner).lib))
+PARTITION_GDS  := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
+PLACED_VIEWS   := $(foreach level,$(PARTITIONS),$(BUILD)/placed/$(level)/$(level).lef)
 
-$(eval $(call level_rules,rte_channel,,))
-$(eval $(call level_rules,rte_scene,,))
-$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS)))
+$(eval $(call level_rules,rte_channel,,,))
+$(eval $(call level_rules,rte_scene,,,))
+$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS),$(PARTITION_GDS)))
 
+# One corner a session, or every model gets the slow clock-to-output
 define abstract_rules
-$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/place.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb flow/abstract.tcl $(STAGE_SCRIPTS)
+$(3)/abstract.stamp: $(BUILD)/$(1)/$(2).odb FORCE
+	@mkdir -p $(3)
+	@$(STAMP) $$@ $(BUILD)/$(1)/$(2).odb flow/abstract.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/abstract.stamp
+$(3)/$(1).lef $(3)/$(1)_ss.lib $(3)/$(1)_tt.lib $(3)/$(1)_ff.lib &: $(3)/abstract.stamp
 	for corner in SS TT FF; do \
-	  LEVEL=$(1) CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 || \
-	    { tail -20 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	  LEVEL=$(1) STAGE=$(2) VIEW_DIR=$(3) CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl > $(3)/abstract_$$$$corner.log 2>&1 || \
+	    { tail -20 $(3)/abstract_$$$$corner.log; exit 1; }; \
 	done
-
-abstract-$(1): $(BUILD)/$(1)/$(1).lef
-.PHONY: abstract-$(1)
 endef
 
-$(eval $(call abstract_rules,rte_scene))
-$(eval $(call abstract_rules,rte_channel))
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level),final,$(BUILD)/$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level),place,$(BUILD)/placed/$(level))))
 
 synth:     $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 pdn:       $(foreach level,$(LEVELS),pdn-$(level))
 place:     $(foreach level,$(LEVELS),place-$(level))
+cts:       $(foreach level,$(LEVELS),cts-$(level))
+grt:       $(foreach level,$(LEVELS),grt-$(level))
+drt:       $(foreach level,$(LEVELS),drt-$(level))
+final:     $(foreach level,$(LEVELS),final-$(level))
 images:    $(foreach level,$(LEVELS),image-$(level))
 
 # ----------------------------------------------------------------------------
@@ -107,17 +159,24 @@ images:    $(foreach level,$(LEVELS),image-$(level))
 cases:
 	python3 model/gen_cases.py
 
+# The three levels run side by side; each mutant run repeats the bench many times
 design-bench:
+	@mkdir -p $(BUILD)/ci
+	status=0; pids=; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
-	done
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants > $(BUILD)/ci/$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -12 $(BUILD)/ci/$$level.log; done; \
+	exit $$status
 
 # The channel is checked on its placed layout, the others on their netlists;
 # the top reads the partitions' views from their placed layouts
-early: place-rte_channel synth-rte_scene synth-rte_core $(PARTITION_LEFS) $(PARTITION_LIBS)
+early: place-rte_channel synth-rte_scene synth-rte_core $(PLACED_VIEWS)
 	signoff run signoff/rte_channel.toml --early $(BUILD)/rte_channel/place.odb
 	signoff run signoff/rte_scene.toml --early $(BUILD)/rte_scene/synth.v
-	signoff run signoff/rte_core.toml --early $(BUILD)/rte_core/synth.v
+	signoff run signoff/rte_core.toml --early $(BUILD)/rte_core/synth.v -D views=$(BUILD)/placed
 
 check-floorplan: place-rte_channel
 	LEVEL=rte_channel $(OPENROAD) scripts/check_floorplan.tcl
@@ -135,27 +194,76 @@ check-floorplan-bad: place-rte_channel
 
 ci: design-bench place-rte_channel early check-floorplan check-floorplan-bad
 
-# Runs the command on what the flow builds so far: it ends at placement
-signoff: place
+# Every level from a clean build to GDS, the command on each, then the
+# project's own checks
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds images
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || status=1; \
-	done; exit $${status:-0}
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $${status:-0}
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+HANDOFF := $(BUILD)/handoff
+
 handoff: gds lef lib netlist spef sdc
 
-gds lef lib netlist spef sdc:
-	@echo "make $@: the flow ends at placement; routing and the $@ view are not written yet" >&2
-	@false
+gds: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds)
+lef: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef)
+lib: $(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+netlist: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v)
+spef: $(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(HANDOFF)/$(level)/$(level)_$(corner).spef))
+sdc: $(foreach level,$(LEVELS),$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# The kit has one extraction corner, so the three files hold the same parasitics
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Project checks and the final revision
+# ----------------------------------------------------------------------------
+
+# Scan shift, reset, flat timing and targets (make checks)
+include scripts/checks.mk
+
+# Final revision tree (make drop-tree, drop-bench)
+include eco/drop.mk
 
 # ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core
+	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core $(BUILD)/placed $(HANDOFF)
 
 FORCE:

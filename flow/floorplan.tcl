@@ -90,7 +90,8 @@ if {$level eq "rte_core"} {
   puts [format "Partitions: scene %.2f x %.2f, channel %.2f x %.2f, APB region %.2f um high" \
     $scene_x $scene_y $channel_x $channel_y $apb_height]
 } else {
-  # Partitions take their width from their cell and macro area
+  # Partitions take their width from their cell and macro area, or from a
+  # fixed core area
   set cell_area  0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -102,9 +103,13 @@ if {$level eq "rte_core"} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
-  set core_area [expr {($cell_area + $macro_area) / $core_utilization($level)}]
+  if {[info exists core_area($level)]} {
+    set area $core_area($level)
+  } else {
+    set area [expr {($cell_area + $macro_area) / $core_utilization($level)}]
+  }
   set core_y    $core_height($level)
-  set core_x    [expr {ceil($core_area / $core_y / (4 * $site_width)) * 4 * $site_width}]
+  set core_x    [expr {ceil($area / $core_y / (4 * $site_width)) * 4 * $site_width}]
   set margin    $core_margin
   puts [format "Cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 }
@@ -249,7 +254,15 @@ proc place_edge_pins {edge patterns from to} {
       south {set layer $pin_layer_vertical;   set location [list $offset 0]}
       north {set layer $pin_layer_vertical;   set location [list $offset [expr {[$die yMax] / $dbu}]]}
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.048 0.048} -force_to_die_boundary
+
+    # One track wide, since M4 and M5 allow only the widths of their width
+    # table and rectangles; long enough for the minimum area
+    if {$edge in {west east}} {
+      set size {0.096 0.024}
+    } else {
+      set size {0.024 0.096}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
   return $count

@@ -108,7 +108,14 @@ set length  [expr {int(ceil(double([llength $ordered]) / $scan_chains))}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set port [expr {$level eq "rte_core" ? "scan_out\[$chain\]" : "scan_in\[$chain\]"}]
-  stitch_chain $members [[$block findBTerm $port] getNet] scan_out\[$chain\]
+  set start [[$block findBTerm $port] getNet]
+
+  # At the top the chain starts on the net that still carries the scan output
+  # port's name, which a written netlist would then read as the port itself
+  if {$level eq "rte_core"} {
+    $start rename partition_scan_out_$chain
+  }
+  stitch_chain $members $start scan_out\[$chain\]
   puts "Scan chain $chain: [llength $members] flops"
 }
 if {[llength $apb_flops]} {
@@ -159,8 +166,13 @@ insert_buffer -buffer_cell $port_buffer -net [get_nets scan_en] -buffer_name sca
 repair_tie_fanout -separation 1.0 $tie_lo_cell/L
 repair_tie_fanout -separation 1.0 $tie_hi_cell/H
 
+# The scan enable is constant in functional mode, so repair would pass over
+# it; it is freed for this step so that its net gets a buffer tree for the
+# shift mode's slew and load
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 

@@ -60,6 +60,16 @@ if {$level eq "rte_core"} {
   }
   set core_utilization($level) 0.0
 }
+
+# A partition with a fixed core area keeps it, to within one column of sites
+if {[info exists core_area($level)]} {
+  set column [expr {4 * 0.054 * [microns [$core dy]]}]
+  set area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  if {$area < $core_area($level) || $area > $core_area($level) + $column} {
+    fail [format "core area %.1f um2, set at %.1f um2" $area $core_area($level)]
+  }
+  set core_utilization($level) 0.0
+}
 set utilization [expr {$used / $free}]
 puts [format "Utilization %.1f%% (sized at %.0f%%, limit %.0f%%)" [expr {100 * $utilization}] \
   [expr {100 * $core_utilization($level)}] [expr {100 * $placed_utilization_limit}]]

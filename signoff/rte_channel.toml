@@ -59,9 +59,8 @@ load_ff    = 4.0
 name  = "fakeram7_256x34"
 model = ["rtl/sim/fakeram7_256x34.v"]
 
-# The kit's Liberty already carries this macro's share of the assumed power
-[power]
-macro_mw.fakeram7_256x34 = 0.0
+# The kit's Liberty already gives the pattern SRAM its assumed 2 mW, so no
+# power is added to it
 
 # ----------------------------------------------------------------------------
 # Scan and expected structure

@@ -7,10 +7,13 @@ include = "signoff/rte_core.limits.toml"
 design  = "$designs/rte_core.json"
 name    = "rte_core-$variant"
 
-# The final revision runs with -D variant=drop -D tree=build/drop -D designs=build/drop/designs
+# The final revision runs with -D variant=drop -D tree=build/drop -D views=build/drop
+# -D designs=build/drop/designs; CI's early run reads the placed partitions'
+# views with -D views=build/placed
 [vars]
 variant = "base"
 tree    = "build"
+views   = "build"
 designs = "designs"
 
 [files]
@@ -44,20 +47,17 @@ model = ["rtl/sim/fakeram7_256x34.v"]
 
 [[macro]]
 name = "rte_scene"
-lef  = "$tree/rte_scene/rte_scene.lef"
+lef  = "$views/rte_scene/rte_scene.lef"
 gds  = "$tree/rte_scene/final.gds"
-lib  = { slow = "$tree/rte_scene/rte_scene_ss.lib", typical = "$tree/rte_scene/rte_scene_tt.lib", fast = "$tree/rte_scene/rte_scene_ff.lib" }
+lib  = { slow = "$views/rte_scene/rte_scene_ss.lib", typical = "$views/rte_scene/rte_scene_tt.lib", fast = "$views/rte_scene/rte_scene_ff.lib" }
 
 [[macro]]
 name = "rte_channel"
-lef  = "$tree/rte_channel/rte_channel.lef"
+lef  = "$views/rte_channel/rte_channel.lef"
 gds  = "$tree/rte_channel/final.gds"
-lib  = { slow = "$tree/rte_channel/rte_channel_ss.lib", typical = "$tree/rte_channel/rte_channel_tt.lib", fast = "$tree/rte_channel/rte_channel_ff.lib" }
+lib  = { slow = "$views/rte_channel/rte_channel_ss.lib", typical = "$views/rte_channel/rte_channel_tt.lib", fast = "$views/rte_channel/rte_channel_ff.lib" }
 
-# Each 256x64 macro is assumed at 4 mW, of which the kit's Liberty gives about 3
-[power]
-macro_mw.fakeram_256x64  = 1.1
-macro_mw.fakeram7_256x34 = 0.0
+# The SRAMs lie inside the partitions, whose power comes from their own runs
 
 # ----------------------------------------------------------------------------
 # Crossings between apb_pclk and core_clk
