@@ -7,46 +7,57 @@ antennas, with scenes loaded over APB3 and stepped by the chirp trigger. The cor
 levels: the top `rte_core`, one scene partition `rte_scene` and four channel partitions
 `rte_channel`.
 
-No layout picture is committed yet.
+![Routed channel partition, cells coloured by unit](runs/rte_channel_final.png)
+
+The picture shows one routed channel partition (run 4 in `runs/index.rst`). The top level has not
+been routed yet.
 
 **The design is not signed off.** No level has passed sign-off yet.
 
 ## Targets and results
 
 The targets of the specification are listed below with the measured results. Figures marked
-RTL come from the testbench on the RTL (`+test=workload`). Figures marked placed come from the
-placed databases with ideal clocks and placement parasitics, before clock tree and routing. No
-sign-off figure exists yet.
+RTL come from the testbench on the RTL (`+test=workload`). Figures marked placed come from run 2
+(placed databases with ideal clocks, before clock tree and routing), and figures marked routed from
+run 4 (the channel partition, extracted, in its whole sign-off run). The runs are listed in
+`runs/index.rst`.
 
 | Target                               | Specification                         | Measured                                               |
 |--------------------------------------|---------------------------------------|--------------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | WNS +0.1 ps (placed)                                   |
-| Hold at SS and FF                    | 8 ps uncertainty, 5% OCV              | not yet run                                            |
+| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | WNS +0.1 ps (placed); channel +25.3 ps (routed)        |
+| Hold at SS and FF                    | 8 ps uncertainty, 5% OCV              | channel func +4.7 ps FF, shift -10 ps (routed)         |
 | APB clock                            | 10 ns, asynchronous                   | not yet run                                            |
 | Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                              |
 | Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                               |
 | Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                |
 | Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | not yet run                                            |
 | Placed cells                         | about 121,000                         | 132,909 (placed)                                       |
-| Utilization, both partitions         | 56% with the final revision           | channel 52.8%, scene 57.5% (base, placed)              |
+| Utilization, both partitions         | 56% with the final revision           | channel 58.2% with taps (base, routed); scene 57.5% (placed) |
 | SLVT share at each level             | at most 32% (25% planned)             | 2.3% or less (placed)                                  |
 | Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | not yet run                                            |
-| Outline                              | rectangle about 1.5:1, channels 10 um | 191.05 x 287.55 um, 1.505:1, spine 9.72 um (floorplan) |
-| DRC and LVS                          | clean                                 | not yet run                                            |
+| Outline                              | rectangle about 1.5:1, channels 10 um | 191.05 x 287.55 um, 1.505:1, spine 9.72 um (run 2; the channel has since been resized) |
+| DRC and LVS                          | clean                                 | channel clean (routed); scene and top not yet run      |
 
 ## Status
 
 Closed: the block specification, the interface with its register map and collision outcomes,
-and the design review of the plan, whose eleven findings are fixed in the plan.
+the design review of the plan, the reference model, the RTL of every level with eight
+scatterers, and the testbench. Its twelve runs pass on the RTL in about 11 s, and the mutant and
+coverage bars are met at every level (top: 30 of 30 and 18 of 20 mutants, 99.9% of lines and
+99.7% of branches). The channel outline is taken from the final revision at 56% (design review
+R10), which puts the base channel near 54% rather than the planned 52%, because the final
+revision adds only 3.7% to the channel.
 
-Open: every sign-off check at every level, for both the base and the final revision. The first
-synthesis of the base with ten scatterers gave 167,080 cells before scan insertion and
-placement, against the target of about 121,000, so the scatterer count was set to eight (an
-estimated 136,000 cells), which places at 132,909. The eleven testbench runs pass on the RTL
-with eight scatterers. The bench does not check scan shift, `test_mode`, saturation of the
-dropped-trigger count or the final revision. The flow ends at placement, so clock tree, routing,
-extraction, the power grid analysis, DRC and LVS have not been run, and the final revision has
-not been built.
+Open:
+
+- The scene partition and the top have not been routed, and no level has a sign-off verdict
+  after the channel's ECO. The channel's one whole run (run 4) failed only on the scan enable
+  tree (shift hold -10 ps, SE slew 0.328 ns against 0.32 ns), which the ECO stage now repairs.
+- The final revision passes its bench at every level but has not been placed or routed.
+- The two mutant survivors that remain change nothing at the ports (a steering value multiplied
+  by an amplitude of zero, and extra reads in free slots). The bench does not reach the
+  saturation of the dropped-trigger count (65,535 triggers).
+- Every open sign-off item stands in `signoff/pending` with its figure.
 
 ## Tools
 
