@@ -58,8 +58,10 @@ R9    minor     The I/Q and trigger inputs go straight    The exception is state
                 are registered on one side only, which    and 40 ps of top wire).                   timing, not yet run
                 the plan did not state.
 R10   minor     The final revision adds about 10.5% to    The channel outline is taken from a       trial synthesis of the
-                each channel partition, so a base         trial synthesis of the final revision at  final revision, recorded
-                outline sized at 52% reaches about 57%.   56%.                                      in runs/, not yet run
+                each channel partition, so a base         trial synthesis of the final revision at  final revision: 29,728
+                outline sized at 52% reaches about 57%.   56%.                                      cells, core 8,328.7 um2;
+                                                                                                    base channel routed at
+                                                                                                    58.2% with taps (run 4)
 R11   minor     The kit's SRAM models OR each write into  The wrappers are simulated with the       ``registers``, passes on
                 the old word and start as X, so the       project's own plain-overwrite models.     RTL, netlist not yet run
                 first minimum-delay read returns X and a

@@ -24,9 +24,9 @@ Core: Block Specification*, section 12.3, and is not frozen yet.
 =============================  ================================================
 Item                           Value
 =============================  ================================================
-die outline                    191.05 x 287.55 um, from the synthesis at
-                               N = 8
-aspect ratio                   1.505, portrait
+die outline                    185.66 x 287.55 um, derived with the channel
+                               outline of the final revision at 56%
+aspect ratio                   1.549, portrait
 pin layers                     M4 on the west and east edges, M5 on the south
                                edge
 pin definition file            to be filled when the outline freezes

@@ -571,12 +571,13 @@ from each netlist, so they move with the RTL.
 Level            Cells um2   Flops    Macros um2  Target  Core um2  Core W x H (um)   Die W x H (um)
                  with scan
 ===============  ==========  =======  ==========  ======  ========  ================  ================
-``rte_channel``  4,139.4     3,633    375.1       52%     8,682     129.82 x 66.96    131.98 x 69.12
+``rte_channel``  4,289.0     3,733    375.1       56%     8,328.7   124.42 x 66.96    126.58 x 69.12
 ``rte_scene``    2,392.0     4,089    2,809.0     56%     9,291     34.78 x 267.57    36.94 x 269.73
 ===============  ==========  =======  ==========  ======  ========  ================  ================
 
-The channel partition is sized at 52% for the base until the trial synthesis of the final
-revision gives its outline at 56% (section 14). Every SRAM keeps a ring of 2.16 um (eight rows)
+The channel row is the final revision's trial synthesis at 56% (section 14), which fixes the
+channel outline for both revisions. The base channel (4,139.4 um\ :sup:`2` with scan, 3,633
+flops) fills 54.2% of that core before the clock tree and repair. Every SRAM keeps a ring of 2.16 um (eight rows)
 free of rows. The top's arrangement follows from the partitions, as given in the following
 table.
 
@@ -589,9 +590,9 @@ channel column, top core height                 4 x 69.12 + 3 x 2.16 + 0.27 =
 APB region below ``u_scene``                    283.23 - 269.73 - 2.16 = 11.34 um
 spine                                           9.72 um, limit 10 um
 east strip                                      8.10 um
-top core width                                  36.94 + 9.72 + 131.98 + 8.10 =
-                                                186.7 um
-die, with 2.16 um on every side                 191.05 x 287.55 um, ratio 1.505
+top core width                                  36.94 + 9.72 + 126.58 + 8.10 =
+                                                181.34 um
+die, with 2.16 um on every side                 185.66 x 287.55 um, ratio 1.549
 ==============================================  =====================================
 
 The channel column holds one spare row (0.27 um), because each copy is placed with its pins on
@@ -657,8 +658,11 @@ The utilization is 56% in both partitions with the final revision. The final rev
 about 8% of 121,000 cells, that is about 9,700 cells, nearly all in the four channel
 partitions. Each copy then grows by 9 to 10.5%, so a channel outline sized for the base at 52%
 would reach about 57% with the final revision. The channel outline is therefore taken from a
-trial synthesis of the final revision at 56%, which puts the base channel partition near 51
-to 52%. The top's regions are sized to their own logic.
+trial synthesis of the final revision at 56%. That synthesis gave 29,728 cells against the
+base's 28,672, only 3.7% more, because the elevation term adds a second product to the steering
+engine, which runs once per scene, and nothing to the per-cycle datapath. The base channel
+therefore sits at 54.2% in the final outline rather than near 52%, and the review's fix is kept
+in preference to the 52% starting figure. The top's regions are sized to their own logic.
 
 
 15 Final revision

@@ -35,7 +35,7 @@ run 4 (the channel partition, extracted, in its whole sign-off run). The runs ar
 | Utilization, both partitions         | 56% with the final revision           | channel 58.2% with taps (base, routed); scene 57.5% (placed) |
 | SLVT share at each level             | at most 32% (25% planned)             | 2.3% or less (placed)                                  |
 | Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | not yet run                                            |
-| Outline                              | rectangle about 1.5:1, channels 10 um | 191.05 x 287.55 um, 1.505:1, spine 9.72 um (run 2; the channel has since been resized) |
+| Outline                              | rectangle about 1.5:1, channels 10 um | 185.66 x 287.55 um, 1.549:1, spine 9.72 um (derived; the top is not yet re-placed) |
 | DRC and LVS                          | clean                                 | channel clean (routed); scene and top not yet run      |
 
 ## Status
