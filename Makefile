@@ -77,7 +77,7 @@ $(BUILD)/$(1)/drt.odb: $(BUILD)/$(1)/drt.stamp
 	LEVEL=$(1) $(OPENROAD) flow/drt.tcl > $(BUILD)/$(1)/drt.log 2>&1 || (tail -20 $(BUILD)/$(1)/drt.log; false)
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/drt.odb $(3) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/drt.odb $(3) flow/eco.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+	@$(STAMP) $$@ $(BUILD)/$(1)/drt.odb $(3) flow/eco.tcl flow/extract.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	LEVEL=$(1) $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco.log; false)

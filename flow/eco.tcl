@@ -19,11 +19,9 @@ foreach pattern $dont_use_cells {
 # Routed timing
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
+exec env STAGE=drt openroad -no_init -exit flow/extract.tcl > $build_dir/extract_drt.log 2>@1
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/drt.spef
 }
 
 set report $build_dir/eco_timing.txt
