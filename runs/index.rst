@@ -19,4 +19,5 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 3      2026-12-20  rte_channel  detailed route  +10.5      0         +10.0     0         504    29,014      ``routing_pin_shapes.rst``
 3      2026-12-20  rte_scene    detailed route  +1.4       0         +7.9      0         1,492  13,976      ``routing_pin_shapes.rst``
 4      2026-12-20  rte_channel  GDS, sign-off   +25.3      0         +4.7      0         0      31,523      ``channel_routed.rst``
+5      2026-12-20  rte_scene    detailed route  -21.6      -25.0     0.0       0         3      \-          ``scene_routed.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================
