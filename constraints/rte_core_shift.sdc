@@ -83,9 +83,11 @@ set_input_delay  {*}$apb_arrival -min 0    -add_delay [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 # Every crossing ends in a two-flop synchronizer or on data that a synchronized
-# handshake holds still, so one core period bounds the skew and hold is not timed
-set_max_delay 941 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+# handshake holds still, so one core period bounds the skew and hold is not timed.
+# The bound starts at the APB registers: scan_en also carries an APB-side input
+# delay in this mode, and its path to the core flops is timed as a plain input.
+set_max_delay 941 -ignore_clock_latency -from [all_registers -clock apb_pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [all_registers -clock apb_pclk] -to [get_clocks core_clk]
 
 # The acknowledge and read data back to the APB side follow the same handshake
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
