@@ -43,10 +43,18 @@ on the routed database (``flow/eco.tcl``) now repairs its slew with a 20% margin
 5 ps of margin, and reroutes only the changed nets. The power item was a configuration error (a
 ``macro_mw`` entry of 0 for the 256x34 macro), now removed.
 
-3 Not Checked
+3 After the ECO
+===============
+
+The ECO stage added 16 slew buffers on the scan enable and 3 hold buffers, and rerouted 18 nets
+to 0 markers. A run of ``signoff run signoff/rte_channel.toml --only timing,power,ir`` on the
+result passed every item: setup +25.2 ps at SS, hold +15.3 ps at SS and +5.4 ps at FF in every
+mode, power 13.2 mW on the workload, and a static IR drop of 0.28% against the partition's 1.5%.
+The function, logic, layout and deck checks were not run again after the 19-cell ECO.
+
+4 Not Checked
 =============
 
 DRC ran on 36 of 91 windows, as the command does for a die of this size, and 11,106 markers of
 rules that stock blocks also break were not judged. The pattern SRAM is a black box in LVS and
-has typical-only timing, so paths through it are estimates. The ECO result had not been signed off
-when this record was written.
+has typical-only timing, so paths through it are estimates. 

@@ -25,7 +25,7 @@ run 4 (the channel partition, extracted, in its whole sign-off run). The runs ar
 | Target                               | Specification                         | Measured                                               |
 |--------------------------------------|---------------------------------------|--------------------------------------------------------|
 | Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | WNS +0.1 ps (placed); channel +25.3 ps (routed)        |
-| Hold at SS and FF                    | 8 ps uncertainty, 5% OCV              | channel func +4.7 ps FF, shift -10 ps (routed)         |
+| Hold at SS and FF                    | 8 ps uncertainty, 5% OCV              | channel +5.4 ps at FF, every mode (routed, after ECO)  |
 | APB clock                            | 10 ns, asynchronous                   | not yet run                                            |
 | Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                              |
 | Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                               |
@@ -34,7 +34,7 @@ run 4 (the channel partition, extracted, in its whole sign-off run). The runs ar
 | Placed cells                         | about 121,000                         | 132,909 (placed)                                       |
 | Utilization, both partitions         | 56% with the final revision           | channel 58.2% with taps (base, routed); scene 57.5% (placed) |
 | SLVT share at each level             | at most 32% (25% planned)             | 2.3% or less (placed)                                  |
-| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | not yet run                                            |
+| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.28% (routed, after ECO); top not yet run     |
 | Outline                              | rectangle about 1.5:1, channels 10 um | 185.66 x 287.55 um, 1.549:1, spine 9.72 um (derived; the top is not yet re-placed) |
 | DRC and LVS                          | clean                                 | channel clean (routed); scene and top not yet run      |
 
@@ -50,9 +50,10 @@ revision adds only 3.7% to the channel.
 
 Open:
 
-- The scene partition and the top have not been routed, and no level has a sign-off verdict
-  after the channel's ECO. The channel's one whole run (run 4) failed only on the scan enable
-  tree (shift hold -10 ps, SE slew 0.328 ns against 0.32 ns), which the ECO stage now repairs.
+- The channel partition is routed to GDS. Its whole run (run 4) failed only on the scan enable
+  tree, which a scripted ECO stage repaired; timing, power and IR pass after it, but the whole
+  run has not been repeated. The scene is routed with three spacing markers at its SRAM joints
+  and -21.6 ps of setup, and needs a gap between its stacked SRAMs. The top has not been routed.
 - The final revision passes its bench at every level but has not been placed or routed.
 - The two mutant survivors that remain change nothing at the ports (a steering value multiplied
   by an amplitude of zero, and extra reads in free slots). The bench does not reach the
