@@ -175,6 +175,10 @@ if {$level eq "rte_scene"} {
   # memory 1, delay memory 0; mirrored so the pins face the logic
   set order {u_table1 u_table0 u_delay_mem1 u_delay_mem0}
   set y $core_y0
+
+  # The wire into each macro's lowest pin breaks M4 spacing against the
+  # macro below when they abut, so the column keeps one halo between them
+  set sram_gap $macro_halo
   foreach prefix $order {
     set matches {}
     foreach inst [find_macros fakeram*] {
@@ -188,9 +192,9 @@ if {$level eq "rte_scene"} {
     set inst [lindex $matches 0]
     lassign [macro_size $inst] width height
     place_inside $inst $core_x0 $y MY
-    set y [expr {[[$inst getBBox] yMax] / $dbu}]
+    set y [expr {[[$inst getBBox] yMax] / $dbu + $sram_gap}]
   }
-  set macro_column_top $y
+  set macro_column_top [expr {$y - $sram_gap}]
 }
 
 if {$level eq "rte_channel"} {
