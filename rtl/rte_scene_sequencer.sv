@@ -73,6 +73,8 @@ module rte_scene_sequencer
   // Trigger rules
   // ==========================================================================
 
+  logic       trigger_sample;
+  logic       trigger_previous;
   logic       trigger;
   logic       trigger_accept;
   logic       trigger_drop;
@@ -80,13 +82,20 @@ module rte_scene_sequencer
   logic       busy;
   logic [3:0] scene_last;
 
+  // Both samples reset to 1, so a level held high through a reset is not
+  // a trigger and a low must be sampled before the first one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trigger <= 1'b0;
+      trigger_sample   <= 1'b1;
+      trigger_previous <= 1'b1;
     end else begin
-      trigger <= chirp_trig;
+      trigger_sample   <= chirp_trig;
+      trigger_previous <= trigger_sample;
     end
   end
+
+  // Rising edge
+  assign trigger = trigger_sample & !trigger_previous;
 
   assign busy           = timer != 9'd0;
   assign trigger_accept = trigger & trigger_enable & filled & !busy & (table_valid | swap_pending);
