@@ -108,12 +108,17 @@ reset every output word is 0 until the first commit reaches the outputs.
 2.3 Chirp trigger
 -----------------
 
-``chirp_trig`` is sampled at every edge with the I/Q data, and every cycle in which it is 1 is a
-trigger. The trigger source must therefore give one-cycle pulses, because a longer pulse counts
-its extra cycles as dropped triggers. The outcome of a trigger at edge T follows the rules of
-*Malton-RTE Echo-Synthesis Core: Block Specification*, section 6.2. An accepted trigger starts a
-switch whose first beat of the new scene is sampled at the outputs at edge T + 267, on all eight
-outputs alike.
+``chirp_trig`` is sampled at every edge with the I/Q data, and a trigger is a rising edge of
+the samples. Edge T is a trigger when ``chirp_trig`` is sampled as 1 at edge T and as 0 at edge
+T - 1. A pulse of any length gives one trigger at its first sampled high level, and the rest of
+the pulse is neither a trigger nor counted. The source must hold ``chirp_trig`` high for at
+least one ``core_clk`` cycle, and low for at least one cycle before the next pulse. After a core
+reset the level before the first sample is taken as 1, so ``chirp_trig`` must be sampled low at
+least once before the first trigger, and a level that is high as the reset ends is no trigger.
+
+The outcome of a trigger at edge T follows the rules of *Malton-RTE Echo-Synthesis Core: Block
+Specification*, section 6.2. An accepted trigger starts a switch whose first beat of the new
+scene is sampled at the outputs at edge T + 267, on all eight outputs alike.
 
 
 3 APB3 slave
@@ -383,6 +388,12 @@ Case   Requests that meet                              Outcome
                                                        valid, and every output is 0 until a swap and
                                                        an accepted trigger have committed
 29     two ``LO`` writes before a ``HI`` write         the last ``LO`` data is stored
+30     ``chirp_trig`` high for several cycles          one trigger at the first high sample. A pulse
+                                                       that rises inside the window of T0 is dropped
+                                                       and counted once, and starts no switch even if
+                                                       it is still high at edge T0 + 257.
+31     ``chirp_trig`` high while a core reset ends     no trigger until ``chirp_trig`` has been
+                                                       sampled low after the reset
 =====  ==============================================  ================================================
 
 

@@ -149,9 +149,16 @@ With N = 10 each memory has two free slots a frame, and with N = 12 one.
 
 Each tap buffers two words of its current delay (the play words) and two words of the delay
 that takes effect at the next commit (the pending words). Every read of a delay memory is
-offered to all of its taps, and every tap also sees the packer's write word. A tap loads any
-word whose address matches one that it is waiting for. The tap selects its sample from the play
-words. The word buffers change at most once in eight cycles and are clock-gated.
+offered to all of its taps, and every tap also sees the packer's write word. The tap selects its
+sample from the play words. The word buffers change at most once in eight cycles and are
+clock-gated.
+
+Every offered word carries its word number w modulo 512, which is one bit wider than the memory
+address. A tap loads a pending word only when that 9-bit number equals one that it is waiting
+for, and this holds for reads and writes alike. The address alone is not enough, because until
+the packer writes word w its address still holds word w - 256. A tap that switches to a near
+delay would otherwise take that older word when another tap reads it for a far delay, and would
+play phases 2,048 samples old after the commit.
 
 4.3 Legal delay maximum
 -----------------------
@@ -224,8 +231,13 @@ Bits     Field                         Format
 6.2 Trigger outcome
 -------------------
 
-A trigger is any cycle in which ``chirp_trig`` is 1. It is sampled at edge T by the same input
-register as the I/Q data. The first of the following rules that applies decides its outcome.
+A trigger is a rising edge of ``chirp_trig`` as sampled by ``core_clk``. The input register
+that samples the I/Q data also samples ``chirp_trig``, and edge T is a trigger when the sample
+taken at edge T is 1 and the sample taken at the edge before is 0. A pulse of any length
+therefore gives one trigger. ``chirp_trig`` must be high for at least one cycle and low for at
+least one cycle between pulses. After a core reset the sample before the first one reads as 1,
+so a low must be sampled before the first trigger. The first of the following rules that
+applies decides the outcome of a trigger.
 
 =====  ====================================================================  ======================
 Rule   Condition                                                             Outcome
@@ -265,12 +277,24 @@ outputs. At the outputs that beat is sampled at edge T + 267.
 6.4 Prefetch
 ------------
 
-Near delays are served by the packer's writes of the last frames before the commit, because
-every tap sees the write word. The free slots fetch only words written before the trigger, in
-tap order. With N = 12 each memory serves six taps with two pending words each, which is 12
-reads against 32 free slots in the 256-cycle window. With N = 8 it is 8 reads against 96. The
-fetches end by T + 130 at N = 12 (T + 96 at N = 8), while at ``DELAY_MAX`` the oldest wanted
-word is overwritten no earlier than T + 287, so the fetch order does not matter.
+Each pending word reaches its tap in one of two ways. The taps watch the packer's writes from
+edge T + 24 to edge T + 252, so near delays are served by the writes of the last frames before
+the commit. Older words are read in the free slots. Tap k receives its new word numbers at edge
+T + 7 + k, which is T + 14 for the last tap at N = 8 and T + 18 at N = 12, so every tap knows
+its words before the watch begins.
+
+A scan that starts at edge T + 33 tests each awaited word once, in tap order. A word written at
+least eight cycles before its test is read in a free slot. A later word, including one written
+in the cycle of the test or still on its way into the memory, is left to the packer's write.
+Such a word is written no earlier than edge T + 27, inside the watch. A word written between
+the trigger and edge T + 24 is older than eight cycles at the first test, so it is read in a
+free slot, however late its tap received its new delay. The two ways thus leave no gap at any
+trigger phase.
+
+With N = 12 each memory serves six taps with two pending words each, which is 12 reads against
+32 free slots in the 256-cycle window. With N = 8 it is 8 reads against 96. The fetches end by
+T + 130 at N = 12 (T + 96 at N = 8), while at ``DELAY_MAX`` the oldest wanted word is
+overwritten no earlier than T + 287, so the fetch order does not matter.
 
 
 7 Steering and pattern correction
