@@ -66,11 +66,34 @@ R11   minor     The kit's SRAM models OR each write into  The wrappers are simul
                 the old word and start as X, so the       project's own plain-overwrite models.     RTL, netlist not yet run
                 first minimum-delay read returns X and a
                 rewritten record reads back wrong.
+R12   serious   Tap 0 plays delay 1,900 and tap 1 of the  Every offered read and write carries its  ``near_delays``, passes on
+                same memory switches to delay 0 at a      9-bit word number, one bit wider than     RTL, netlist not yet run
+                trigger at cycle 0. Tap 1 awaits the      the address. A tap compares that number
+                word written at cycle 240, but tap 0      with the words it awaits.
+                reads the older word at that address
+                near cycle 95. A tap that compares
+                addresses alone loads it and plays
+                phases 2,048 samples old.
+R13   serious   At N = 10, tap 9 learns its new delay of  The taps watch the writes from T + 24,    no bench run yet
+                235 near cycle 11 after a trigger at      when every tap has its new words. A scan
+                cycle 0. The word of samples 0 to 7 is    from T + 33 reads in a free slot every
+                written at cycle 8, before the tap waits  awaited word written at least eight
+                for it, and the free slots fetch only     cycles before its test.
+                words written before the trigger. The
+                first five samples after the commit are
+                wrong.
+R14   serious   A tester drives a 1 us chirp pulse of     A trigger is a rising edge of the         a trigger-pulse run, not
+                about 1,063 cycles. If every high cycle   sampled ``chirp_trig``. After a core      yet in the bench
+                is a trigger, switches start at cycles    reset the previous sample reads as 1, so
+                0, 257, 514, 771 and 1,028, so one chirp  a low must be sampled before the first
+                steps five scenes and adds over 1,000     trigger.
+                dropped triggers.
 ====  ========  ========================================  ========================================  ==========================
 
-The faults R1 to R6 affect ordinary operation or the handling of limits and errors, and are
-rated serious. The others are rated minor. The collision outcomes of R8 and of the other cases
-where requests meet are listed in *Malton-RTE Echo-Synthesis Core: Interface*, section 6.
+The faults R1 to R6 and R12 to R14 affect ordinary operation or the handling of limits and
+errors, and are rated serious. The others are rated minor. The collision outcomes of R8 and of
+the other cases where requests meet are listed in *Malton-RTE Echo-Synthesis Core: Interface*,
+section 6.
 
 
 2 Checked without finding
