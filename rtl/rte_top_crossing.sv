@@ -39,6 +39,8 @@ module rte_top_crossing (
   logic        core_running;
   logic        pending;
   logic        abort;
+  logic        load;
+  logic        loaded;
   logic        launch;
   logic        answer;
   logic        request_clk;
@@ -77,24 +79,31 @@ module rte_top_crossing (
 
   // A new request waits until the last acknowledge has been seen to fall
   assign pending = access_start || waiting;
-  assign launch  = pending && !ack_sync && !core_in_reset;
+  assign load    = pending && !loaded && !req && !ack_sync && !core_in_reset;
+  assign launch  = loaded && !core_in_reset;
   assign answer  = req && ack_sync && !core_in_reset;
-  assign abort   = (pending || req) && core_in_reset;
+  assign abort   = (pending || loaded || req) && core_in_reset;
 
+  // The request rises one edge after its data are loaded. The synchronized
+  // reset asserts between edges, so an edge that loads the data from a port
+  // whose master is also being reset can no longer raise the request, and the
+  // next edge sees the reset for certain.
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
+      loaded  <= 1'b0;
       req     <= 1'b0;
       waiting <= 1'b0;
     end else begin
+      loaded  <= load;
       req     <= launch || (req && !answer && !abort);
-      waiting <= pending && !launch && !abort;
+      waiting <= pending && !load && !abort;
     end
   end
 
-  // Request data, held while req is high
+  // Request data, loaded only by an access and held while req is high
   rte_clock_gate u_request_gate (
     .clk       (apb_pclk),
-    .enable    (launch),
+    .enable    (load),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );

@@ -14,6 +14,7 @@ module rte_top_reset (
 );
 
   logic       core_sync_n;
+  logic       core_sync_q;
   logic [6:0] stretch_count;
 
   // ----------------------------------------------------------------------------
@@ -27,10 +28,16 @@ module rte_top_reset (
     .rst_n_sync (core_sync_n)
   );
 
+  // The synchronizer asserts between edges, so the counter takes its reset
+  // from a registered copy and restarts at 1 to keep the 64-cycle stretch.
+  always_ff @(posedge core_clk) begin
+    core_sync_q <= core_sync_n;
+  end
+
   // Stretch to 64 cycles
   always_ff @(posedge core_clk) begin
-    if (!core_sync_n) begin
-      stretch_count <= '0;
+    if (!core_sync_q) begin
+      stretch_count <= 7'd1;
     end else if (!stretch_count[6]) begin
       stretch_count <= stretch_count + 7'd1;
     end
@@ -38,9 +45,10 @@ module rte_top_reset (
 
   // The stretch keeps the core in reset for six apb_pclk periods, so the APB
   // side sees even a one-cycle pulse. Test mode skips it to give the port
-  // direct control.
+  // direct control. The copy holds the release back while a counter that
+  // missed the assertion edge still reads 64.
   always_ff @(posedge core_clk) begin
-    core_rst_n_q <= core_sync_n & (stretch_count[6] | test_mode);
+    core_rst_n_q <= core_sync_n & (test_mode | (core_sync_q & stretch_count[6]));
   end
 
   // ----------------------------------------------------------------------------
