@@ -44,8 +44,7 @@
       "rtl/sim/fakeram7_256x34.v",
       "rtl/sim/ICGx1_ASAP7_75t_R.v",
       "tb/rte_tb_pkg.sv",
-      "tb/rte_core_tb.sv",
-      "tb/rte_apb_reset_check.sv"
+      "tb/rte_core_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -100,6 +100,10 @@ module rte_top_crossing (
     end
   end
 
+  // Data loaded at the edge where the reset asserts must not ride a request
+  assert property (@(posedge apb_pclk) $fell(apb_rst_n) |-> !(load && (launch || req)))
+    else $error("APB reset check: request can carry data loaded at the reset assertion edge");
+
   // Request data, loaded only by an access and held while req is high
   rte_clock_gate u_request_gate (
     .clk       (apb_pclk),
