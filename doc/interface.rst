@@ -304,7 +304,9 @@ addresses end with ``apb_pslverr`` as usual.
 While the APB side is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and
 nothing changes in the core. The core keeps playing its scene with every configuration value.
 An access in progress when ``apb_presetn`` falls is abandoned. If the core had already started
-it, the core completes it, so a write in it may or may not take effect. An access that starts
+it, the core completes it, so a write in it may or may not take effect. Such a write always
+uses the address and data of its own access, and no other configuration value changes, even
+when the master's outputs are cleared by the same reset. An access that starts
 in the first cycle after ``apb_presetn`` rises is performed normally, with extra wait states if
 the core has not yet finished an abandoned access.
 

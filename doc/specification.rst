@@ -456,6 +456,22 @@ however short its pulse. The result is registered in the top (``core_rst_n_q``),
 top's own core flops, and reaches each partition's ``rst_n`` port, where it is registered once
 on entry. The APB reset passes through its own two-flop synchronizer to the APB flops.
 
+Both synchronizers assert their outputs between clock edges, so a flop that takes one of them
+as a synchronous reset sees the assertion as asynchronous data at the next edge. Such a flop may
+take either its reset value or its next value there, and it is used only where both outcomes are
+safe. In the core domain ``core_sync_n`` reaches only ``core_rst_n_q`` and a registered copy
+(``core_sync_q``). The stretch counter is reset from that copy and restarts at 1, so the stretch
+stays at 64 cycles. The copy also gates the release, so a counter that missed the assertion edge
+can never release the core early. Every other core flop of the top takes ``core_rst_n_q``.
+
+In the APB domain the request (``req``) is the only register with a reset that reaches the
+core. The request address, data and write flag have no reset and are loaded only by an access.
+The request rises one ``apb_pclk`` edge after that load. An edge at which the APB reset asserts
+can therefore load the request data from a port that the master is clearing at that moment, but
+it cannot raise the request, and the following edge sees the reset for certain. The request
+data are not loaded again while a request is high or about to rise. An assertion in the
+crossing checks at every reset assertion edge that no data loaded there can ride a request.
+
 10.3 Core reset alone
 ---------------------
 
@@ -471,8 +487,9 @@ no effect. The APB side keeps running, and the identification register can still
 
 While only the APB side is in reset, the core keeps playing its scene and keeps every
 configuration value. A pending APB access is abandoned by the APB side, and the core completes
-any access that it had already started. After the APB reset the APB side raises a new request
-only once its synchronized acknowledge is low, so the handshake cannot fall out of step.
+any access that it had already started, with the address and data of that access. After the
+APB reset the APB side raises a new request only once its synchronized acknowledge is low, so
+the handshake cannot fall out of step.
 
 The outcomes that each reset gives at the ports are listed in *Malton-RTE Echo-Synthesis Core:
 Interface*, sections 5 and 6.

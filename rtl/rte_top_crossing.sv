@@ -43,6 +43,7 @@ module rte_top_crossing (
   logic        loaded;
   logic        launch;
   logic        answer;
+  logic        apb_running;
   logic        request_clk;
 
   // Core side state
@@ -100,9 +101,16 @@ module rte_top_crossing (
     end
   end
 
-  // Data loaded at the edge where the reset asserts must not ride a request
-  assert property (@(posedge apb_pclk) $fell(apb_rst_n) |-> !(load && (launch || req)))
-    else $error("APB reset check: request can carry data loaded at the reset assertion edge");
+  // Data loaded at the edge where the reset asserts must not ride a request.
+  // The check is immediate because the four-state reset simulation (Icarus)
+  // rejects concurrent assertions, and apb_running only serves the check.
+  always_ff @(posedge apb_pclk) begin
+    apb_running <= apb_rst_n;
+    if (apb_running && !apb_rst_n) begin
+      assert (!(load && (launch || req)))
+        else $error("APB reset check: request can carry data loaded at the reset assertion edge");
+    end
+  end
 
   // Request data, loaded only by an access and held while req is high
   rte_clock_gate u_request_gate (
