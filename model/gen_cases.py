@@ -154,13 +154,13 @@ def tone(rng, cycles, period, amplitude=1900, noise=40.0):
 
 class Case:
 
-    def __init__(self, name, case_id, num, seed):
+    def __init__(self, name, case_id, num, seed, stream_cycles=STREAM_CYCLES):
         self.name = name
         self.case_id = case_id
         self.num = num
         self.cycles = None
         self.rng = np.random.default_rng(seed)
-        self.stimulus = tone(self.rng, STREAM_CYCLES, period=317.0)
+        self.stimulus = tone(self.rng, stream_cycles, period=317.0)
         self.operations = []
         self.last_deadline = 0
         self.windows = [(0, 15)]
@@ -179,9 +179,14 @@ class Case:
         self.last_deadline = deadline
         return deadline
 
-    def trigger(self, cycle):
-        tdata, tvalid, _ = self.stimulus[cycle]
-        self.stimulus[cycle] = (tdata, tvalid, 1)
+    def trigger(self, cycle, width=1):
+        # A trigger is a rising edge, so pulses need a low cycle on each side
+        for neighbour in (cycle - 1, cycle + width):
+            if self.stimulus[neighbour][2]:
+                raise model.ModelError(f"{self.name}: pulse at {cycle} touches another at {neighbour}")
+        for high in range(cycle, cycle + width):
+            tdata, tvalid, _ = self.stimulus[high]
+            self.stimulus[high] = (tdata, tvalid, 1)
 
     def window(self, first, last):
         self.windows.append((first, last))
@@ -442,9 +447,11 @@ def case_scene_count_swap(num, done):
     shifts = [8] * 8
     end = standard_setup(case, None, shifts, pattern, [one_scene])
 
-    # One-scene table plays, with triggers dropped inside its window
+    # One-scene table plays, with triggers dropped inside its window. The pulses one cycle
+    # after and one before the end of the window are placed at +2 and +255, because a
+    # trigger needs a low cycle before it.
     first = end + 100
-    for offset in (0, 1, model.SWITCH_CYCLES, model.SWITCH_CYCLES + 1, 600):
+    for offset in (0, 2, model.SWITCH_CYCLES - 1, model.SWITCH_CYCLES + 1, 600):
         case.trigger(first + offset)
 
     # Twelve scenes with one delay and Doppler each, so each scene needs one TABLE_LO
@@ -671,11 +678,114 @@ def case_reset_replay(num, done):
     return case
 
 
+def memory_taps(num):
+    first_memory = math.ceil(num / 2)
+    return [list(range(first_memory)), list(range(first_memory, num))]
+
+
+def case_prefetch_wrap(num, done):
+    # The far tap of each memory reads, inside the switch window, the address that holds the
+    # near taps' awaited words 256 words before they are written.
+    case = Case("prefetch_wrap", 10, num, seed=110)
+    rng = case.rng
+
+    pattern = {0x00: unity_pattern(phases=(0, 20, 40, 60, 80, 100, 120, 140)),
+               0x03: unity_pattern(phases=(10, 30, 50, 70, 90, 110, 130, 150))}
+    entries = [0x00, 0x03]
+
+    far = [[1900, 1930, 1960, model.DELAY_MAX], [model.DELAY_MAX, 1900, 1950, 1910]]
+    near = [[0, 1, 2, 3, 4, 5, 6, 7, 8, 0, 8, 4], [8, 0, 3, 1, 0, 6, 2, 5, 0, 7, 4, 0]]
+    scenes = []
+    for scene in range(4):
+        delays = [0] * num
+        for memory, taps in enumerate(memory_taps(num)):
+            delays[taps[0]] = far[memory][scene]
+            for index, k in enumerate(taps[1:]):
+                delays[k] = near[memory][(3 * scene + index) % len(near[memory])]
+        scenes.append(random_records(rng, num, entries, delays=delays))
+    shifts = [8] * 8
+    end = standard_setup(case, POSITIONS, shifts, pattern, scenes)
+
+    # Sixteen switches, two at each trigger phase within the slot frame
+    first = end + 100
+    for step in range(16):
+        trigger = first + 304 * step + (3 * step) % 8
+        case.trigger(trigger)
+        case.window(trigger + COMMIT_TO_OUTPUT, trigger + COMMIT_TO_OUTPUT + 290)
+    end = case.batch(first + 304 * 16, [dropped_read(), status_read()])
+    case.close(end + 100)
+    return case
+
+
+def case_prefetch_late(num, done):
+    # Every tap gets a delay from 220 to 251, so that its awaited words are written between
+    # the trigger and the tap's own record. The late taps of each memory cover the whole band.
+    case = Case("prefetch_late", 11, num, seed=111, stream_cycles=65536)
+    rng = case.rng
+
+    pattern = {0x00: unity_pattern(phases=(0, 20, 40, 60, 80, 100, 120, 140))}
+    scenes = []
+    for scene in range(16):
+        delays = [0] * num
+        for memory, taps in enumerate(memory_taps(num)):
+            for index, k in enumerate(taps):
+                late = index >= len(taps) - 2
+                offset = 2 * scene + index % 2 + 16 * memory + (0 if late else 8)
+                delays[k] = 220 + offset % 32
+        scenes.append(random_records(rng, num, [0x00], delays=delays))
+    shifts = [8] * 8
+    end = standard_setup(case, POSITIONS, shifts, pattern, scenes)
+
+    # Two passes over the table, the second at phases four cycles away from the first
+    first = end + 100
+    for step in range(32):
+        case.trigger(first + 304 * step + (3 * step + 4 * (step // 16)) % 8)
+    end = case.batch(first + 304 * 32, [dropped_read(), status_read()])
+    case.close(end + 100)
+    return case
+
+
+def case_long_triggers(num, done):
+    # Wide chirp pulses step one scene each. Pulses are separated by one low cycle where the
+    # minimum low time is tested, and a one-cycle pulse tests the minimum high time.
+    case = Case("long_triggers", 12, num, seed=112)
+    rng = case.rng
+
+    pattern = {0x00: unity_pattern(phases=(0, 20, 40, 60, 80, 100, 120, 140))}
+    scenes = [random_records(rng, num, [0x00]) for _ in range(4)]
+    shifts = [8] * 8
+    end = standard_setup(case, POSITIONS, shifts, pattern, scenes)
+
+    # Two 1,063-cycle pulses one low cycle apart, two scene steps
+    wide = 1063
+    first = end + 100
+    case.trigger(first, wide)
+    second = first + wide + 1
+    case.trigger(second, wide)
+    case.batch(second + 300, [status_read(), dropped_read()])
+
+    # A short pulse, then a wide one that rises inside its window and outlasts it
+    third = second + wide + 400
+    case.trigger(third, 40)
+    case.trigger(third + 41, wide)
+    end = case.batch(third + 41 + wide + 50, [status_read(), dropped_read()])
+
+    # One-cycle pulses: accepted, dropped two cycles later, accepted just after the window
+    fifth = end + 100
+    case.trigger(fifth)
+    case.trigger(fifth + 2)
+    case.trigger(fifth + model.SWITCH_CYCLES + 1)
+    end = case.batch(fifth + model.SWITCH_CYCLES + 300, [status_read(), dropped_read()])
+    case.close(end + 100)
+    return case
+
+
 PREREQUISITES = {"reset_replay": "disabled_records"}
 
 
 CASES = [case_workload, case_near_delays, case_max_delay, case_scene_count_swap, case_amplitude_gain,
-         case_input_gaps, case_disabled_records, case_saturation, case_registers, case_reset_replay]
+         case_input_gaps, case_disabled_records, case_saturation, case_registers, case_reset_replay,
+         case_prefetch_wrap, case_prefetch_late, case_long_triggers]
 
 
 # ----------------------------------------------------------------------------

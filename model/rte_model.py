@@ -246,6 +246,9 @@ class CoreModel:
         self.pending_commit = None
         self.triggers = []
 
+        # chirp_trig is low before cycle 0, so a level at cycle 0 is an edge
+        self.trigger_level = 0
+
         # taps
         self.delay = [0] * self.num
         self.increment = [0] * self.num
@@ -485,8 +488,9 @@ class CoreModel:
         self.phases.append(self.held_phase)
 
         # Trigger and commit
-        if trigger:
+        if trigger and not self.trigger_level:
             self._trigger()
+        self.trigger_level = trigger
         if self.pending_commit is not None and self.pending_commit[0] == cycle:
             _, self.delay, self.increment, self.steer, self.amp = self.pending_commit
             self.pending_commit = None

@@ -170,6 +170,7 @@ module rte_core_tb;
 
   logic [23:0] stimulus_iq    = '0;
   logic        stimulus_valid = 1'b0;
+  logic        trigger_held   = 1'b0;
   int          trigger_edges [$];
 
   // Case playback state
@@ -192,9 +193,10 @@ module rte_core_tb;
   endtask
 
   // Trigger schedule
+  // A trigger is a rising edge of chirp_trig, so one-cycle pulses need a low cycle between them
   task automatic schedule_trigger(input int edge_number);
-    if (trigger_edges.size() > 0 && trigger_edges[$] >= edge_number) begin
-      report_error($sformatf("bench: trigger at %0d out of order", edge_number));
+    if (trigger_edges.size() > 0 && trigger_edges[$] + 2 > edge_number) begin
+      report_error($sformatf("bench: trigger at %0d out of order or merged with the one before", edge_number));
     end
     trigger_edges.push_back(edge_number);
   endtask
@@ -517,7 +519,7 @@ module rte_core_tb;
     end else begin
       s_axis_iq_tdata  = stimulus_iq;
       s_axis_iq_tvalid = stimulus_valid;
-      chirp_trig       = 1'b0;
+      chirp_trig       = trigger_held;
       while (trigger_edges.size() > 0 && trigger_edges[0] < next_edge) begin
         report_error($sformatf("bench: trigger for edge %0d scheduled too late", trigger_edges[0]));
         void'(trigger_edges.pop_front());
@@ -907,13 +909,49 @@ module rte_core_tb;
   // ==========================================================================
 
   // Model cases
-  task automatic test_cases(input string first, input string second = "");
+  task automatic test_cases(input string first, input string second = "", input string third = "");
     reset_both();
     run_case(first);
     if (second != "") begin
       reset_both();
       run_case(second);
     end
+    if (third != "") begin
+      reset_both();
+      run_case(third);
+    end
+  endtask
+
+  // ==========================================================================
+  // Chirp held high from reset
+  // ==========================================================================
+
+  // The level is high through both resets, the fill and a pending swap, so no edge is seen
+  task automatic test_trigger_from_reset();
+    int trigger_edge;
+
+    trigger_held = 1'b1;
+    reset_both();
+    stimulus_iq    = IQ_BEFORE;
+    stimulus_valid = 1'b1;
+    configure_static(2);
+    start_first_table();
+
+    // No switch while the level stays high
+    trigger_edge = first_trigger_edge();
+    check_zero(trigger_edge, trigger_edge + COMMIT_OUTPUT + 20, "chirp_trig high from reset");
+    apb_check(ADDR_DROPPED_TRIGGERS, 32'h0, 32'hFFFF);
+    apb_check(ADDR_SWAP, 32'h1, 32'h1);
+
+    // First rising edge after the level falls
+    trigger_held = 1'b0;
+    trigger_edge = core_edge + 20;
+    schedule_trigger(trigger_edge);
+    check_zero(trigger_edge + COMMIT_OUTPUT - 4, trigger_edge + COMMIT_OUTPUT - 1, "before the first edge commits");
+    check_static(trigger_edge + COMMIT_OUTPUT, trigger_edge + COMMIT_OUTPUT + 20, 1, 0, IQ_BEFORE,
+                 "scene 0 after the first edge");
+    apb_check(ADDR_DROPPED_TRIGGERS, 32'h0, 32'hFFFF);
+    apb_check(ADDR_STATUS, 32'h0E, 32'hFF);
   endtask
 
   // ==========================================================================
@@ -1440,21 +1478,28 @@ module rte_core_tb;
     configure_static(2);
     start_first_table();
 
-    // Triggers inside the switch window
+    // Triggers inside the switch window. Edges need a low cycle between them, so the
+    // trigger right after an accepted one is at T + 2, and the commit-cycle trigger at
+    // T + 256 and the first acceptable one at T + 257 are tried on separate switches.
     trigger_edge = first_trigger_edge();
     schedule_trigger(trigger_edge);
-    schedule_trigger(trigger_edge + 1);
+    schedule_trigger(trigger_edge + 2);
     schedule_trigger(trigger_edge + SWITCH_CYCLES);
-    schedule_trigger(trigger_edge + SWITCH_CYCLES + 1);
+    schedule_trigger(trigger_edge + SWITCH_CYCLES + 2);
+    schedule_trigger(trigger_edge + 2 * SWITCH_CYCLES + 1);
+    schedule_trigger(trigger_edge + 2 * SWITCH_CYCLES + 3);
     check_zero(trigger_edge + COMMIT_OUTPUT - 4, trigger_edge + COMMIT_OUTPUT - 1, "before the first commit");
-    check_static(trigger_edge + COMMIT_OUTPUT, trigger_edge + SWITCH_CYCLES + COMMIT_OUTPUT, 1, 0, IQ_BEFORE,
+    check_static(trigger_edge + COMMIT_OUTPUT, trigger_edge + SWITCH_CYCLES + COMMIT_OUTPUT + 1, 1, 0, IQ_BEFORE,
                  "scene 0 across dropped triggers");
-    check_static(trigger_edge + SWITCH_CYCLES + COMMIT_OUTPUT + 1, trigger_edge + SWITCH_CYCLES + COMMIT_OUTPUT + 20,
-                 1, 1, IQ_BEFORE, "scene 1 after the commit-cycle trigger");
-    apb_check(ADDR_DROPPED_TRIGGERS, 32'h2, 32'hFFFF);
-    apb_check(ADDR_STATUS, 32'h1E, 32'hFF);
-    scene = 1;
+    trigger_edge = trigger_edge + SWITCH_CYCLES + 2;
+    check_static(trigger_edge + COMMIT_OUTPUT, trigger_edge + SWITCH_CYCLES + COMMIT_OUTPUT,
+                 1, 1, IQ_BEFORE, "scene 1 across the trigger before the commit");
     trigger_edge = trigger_edge + SWITCH_CYCLES + 1;
+    check_static(trigger_edge + COMMIT_OUTPUT, trigger_edge + COMMIT_OUTPUT + 20,
+                 1, 0, IQ_BEFORE, "scene 0 after the trigger just past the window");
+    apb_check(ADDR_DROPPED_TRIGGERS, 32'h3, 32'hFFFF);
+    apb_check(ADDR_STATUS, 32'h0E, 32'hFF);
+    scene = 0;
 
     // One-scene shadow table
     load_scene(0, 0, 2);
@@ -1715,7 +1760,7 @@ module rte_core_tb;
     apb_check(ADDR_CONTROL, 32'h1, 32'h1);
     schedule_trigger(core_edge + 10);
     schedule_trigger(core_edge + 200);
-    schedule_trigger(core_edge + 201);
+    schedule_trigger(core_edge + 202);
     wait_cycles(220);
     apb_check(ADDR_DROPPED_TRIGGERS, 32'h3, 32'hFFFF);
     apb_write(ADDR_DROPPED_TRIGGERS, 32'h0000_0000);
@@ -1887,12 +1932,14 @@ module rte_core_tb;
         test_cases("workload");
       end
       "near_delays": begin
-        watchdog_limit = 200us;
-        test_cases("near_delays");
+        watchdog_limit = 300us;
+        test_cases("near_delays", "prefetch_wrap", "prefetch_late");
       end
       "scene_count": begin
-        watchdog_limit = 200us;
+        watchdog_limit = 300us;
         test_cases("scene_count_swap");
+        test_trigger_from_reset();
+        test_cases("long_triggers");
       end
       "amplitude": begin
         watchdog_limit = 300us;
