@@ -66,31 +66,39 @@ R11   minor     The kit's SRAM models OR each write into  The wrappers are simul
                 the old word and start as X, so the       project's own plain-overwrite models.     RTL, netlist not yet run
                 first minimum-delay read returns X and a
                 rewritten record reads back wrong.
-R12   serious   Tap 0 plays delay 1,900 and tap 1 of the  Every offered read and write carries its  ``near_delays``, passes on
-                same memory switches to delay 0 at a      9-bit word number, one bit wider than     RTL, netlist not yet run
-                trigger at cycle 0. Tap 1 awaits the      the address. A tap compares that number
-                word written at cycle 240, but tap 0      with the words it awaits.
+R12   serious   Tap 0 plays delay 1,900 and tap 1 of the  Every offered read and write carries its  ``near_delays`` (case
+                same memory switches to delay 0 at a      9-bit word number, one bit wider than     ``prefetch_wrap``), passes
+                trigger at cycle 0. Tap 1 awaits the      the address. A tap compares that number   on RTL, netlist not yet
+                word written at cycle 240, but tap 0      with the words it awaits.                 run
                 reads the older word at that address
                 near cycle 95. A tap that compares
                 addresses alone loads it and plays
                 phases 2,048 samples old.
-R13   serious   At N = 10, tap 9 learns its new delay of  The taps watch the writes from T + 24,    no bench run yet
-                235 near cycle 11 after a trigger at      when every tap has its new words. A scan
-                cycle 0. The word of samples 0 to 7 is    from T + 33 reads in a free slot every
-                written at cycle 8, before the tap waits  awaited word written at least eight
-                for it, and the free slots fetch only     cycles before its test.
-                words written before the trigger. The
+R13   serious   At N = 10, tap 9 learns its new delay of  The taps watch the writes from T + 24,    ``near_delays`` (case
+                235 near cycle 11 after a trigger at      when every tap has its new words. A scan  ``prefetch_late``, delays
+                cycle 0. The word of samples 0 to 7 is    from T + 33 reads in a free slot every    220 to 251 on the taps
+                written at cycle 8, before the tap waits  awaited word written at least eight       loaded last, all eight
+                for it, and the free slots fetch only     cycles before its test.                   trigger phases), passes
+                words written before the trigger. The                                               on RTL at N = 8
                 first five samples after the commit are
                 wrong.
-R14   serious   A tester drives a 1 us chirp pulse of     A trigger is a rising edge of the         a trigger-pulse run, not
-                about 1,063 cycles. If every high cycle   sampled ``chirp_trig``. After a core      yet in the bench
-                is a trigger, switches start at cycles    reset the previous sample reads as 1, so
-                0, 257, 514, 771 and 1,028, so one chirp  a low must be sampled before the first
+R14   serious   A tester drives a 1 us chirp pulse of     A trigger is a rising edge of the         ``scene_count`` (case
+                about 1,063 cycles. If every high cycle   sampled ``chirp_trig``. After a core      ``long_triggers`` and a
+                is a trigger, switches start at cycles    reset the previous sample reads as 1, so  level held through both
+                0, 257, 514, 771 and 1,028, so one chirp  a low must be sampled before the first    resets), passes on RTL
                 steps five scenes and adds over 1,000     trigger.
                 dropped triggers.
+R15   serious   An APB write enters its access phase as   The request address, data and write flag  an assertion in the
+                ``apb_presetn`` falls. The master's       have no reset and load only on an         crossing at every APB
+                address is being cleared by the same      access. The request rises one             reset assertion edge, run
+                reset while the slave still sees PSEL,    ``apb_pclk`` edge after the load, so an   by all bench runs (the
+                and the request rose on the edge that     edge at which the reset asserts never     ``apb_reset`` sweep
+                loaded a partly cleared address. It       raises it. The stretch counter is reset   reaches it). It fails on
+                stays high for 10 ns and the core writes  from a registered copy of the core        the earlier crossing and
+                another configuration register.           synchronizer's output.                    passes on RTL.
 ====  ========  ========================================  ========================================  ==========================
 
-The faults R1 to R6 and R12 to R14 affect ordinary operation or the handling of limits and
+The faults R1 to R6 and R12 to R15 affect ordinary operation or the handling of limits and
 errors, and are rated serious. The others are rated minor. The collision outcomes of R8 and of
 the other cases where requests meet are listed in *Malton-RTE Echo-Synthesis Core: Interface*,
 section 6.

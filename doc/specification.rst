@@ -36,8 +36,8 @@ The core is built as three levels, listed in the following table.
 Level              Instances                         Estimate    Synthesis,    Synthesis,    Macros
                                                                  N = 10        N = 8
 =================  ================================  ==========  ============  ============  ========================
-``rte_core``       top                               10,000      2,191         2,063         none
-``rte_scene``      ``u_scene``                       19,000      15,889        13,103        4 x ``fakeram_256x64``
+``rte_core``       top                               10,000      2,191         2,071         none
+``rte_scene``      ``u_scene``                       19,000      15,889        13,121        4 x ``fakeram_256x64``
 ``rte_channel``    ``u_channel0`` to ``u_channel3``  23,000      37,250        28,672        1 x ``fakeram7_256x34``
                                                      each        each          each
 =================  ================================  ==========  ============  ============  ========================
@@ -46,7 +46,8 @@ The counts of the top are its own cells. The synthesis counts are taken before s
 and placement. The first synthesis, made with N = 10, counted 167,080 cells in all against the
 specification's figure of about 121,000 placed cells. The channel partition dominates, with
 40 multipliers, 20 phase-to-phasor tables and four adder trees at N = 10. Scatterer count sets
-the size, so N was set to 8, which synthesizes to 129,854 cells in all.
+the size, so N was set to 8, which synthesized to 129,854 cells in all. The N = 8 column gives
+the counts after the rising-edge trigger and the staged APB request were added (129,880 in all).
 
 The top contains the APB slave and its clock-domain crossing, the configuration router, the
 reset synchronizers, the repeater registers of the partition buses and the output alignment
