@@ -59,7 +59,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 
 # Stages after placement read the previous checkpoint and write their own
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(3) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(3) flow/cts.tcl flow/balance.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(3) flow/cts.tcl $(5) $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	LEVEL=$(1) $(OPENROAD) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 || (tail -20 $(BUILD)/$(1)/cts.log; false)
@@ -124,7 +124,7 @@ PLACED_VIEWS   := $(foreach level,$(PARTITIONS),$(BUILD)/placed/$(level)/$(level
 
 $(eval $(call level_rules,rte_channel,,,))
 $(eval $(call level_rules,rte_scene,,,))
-$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS),$(PARTITION_GDS)))
+$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS),$(PARTITION_GDS),flow/balance.tcl))
 
 # One corner a session, or every model gets the slow clock-to-output
 define abstract_rules

@@ -614,7 +614,7 @@ Level            Cells um2   Flops    Macros um2  Target  Core um2  Core W x H (
                  with scan
 ===============  ==========  =======  ==========  ======  ========  ================  ================
 ``rte_channel``  4,289.0     3,733    375.1       56%     8,328.7   124.42 x 66.96    126.58 x 69.12
-``rte_scene``    2,392.0     4,089    2,809.0     56%     9,291     34.78 x 267.57    36.94 x 269.73
+``rte_scene``    2,390.6     4,090    2,809.0     56%     9,291     34.78 x 267.57    36.94 x 269.73
 ===============  ==========  =======  ==========  ======  ========  ================  ================
 
 The channel row is the final revision's trial synthesis at 56% (section 14), which fixes the
@@ -633,8 +633,8 @@ APB region below ``u_scene``                    283.23 - 269.73 - 2.16 = 11.34 u
 spine                                           9.72 um, limit 10 um
 east strip                                      8.10 um
 top core width                                  36.94 + 9.72 + 126.58 + 8.10 =
-                                                181.34 um
-die, with 2.16 um on every side                 185.66 x 287.55 um, ratio 1.549
+                                                181.33 um
+die, with 2.16 um on every side                 185.65 x 287.55 um, ratio 1.548
 ==============================================  =====================================
 
 The channel column holds one spare row (0.27 um), because each copy is placed with its pins on
@@ -642,8 +642,10 @@ track. The channel partition's core height and the scene partition's height were
 together. For a trial channel core height, the channel width follows from its area, and the
 scene takes the height that the column leaves above an APB region of at least 40 rows. A channel
 core height of 66.96 um brings the die nearest 1.5:1. It leaves 24.96 um of rows below the
-pattern table, against the 14 um required. The scene partition keeps 99.6 um above its 168 um
-macro column for the I/Q pins and the CORDIC. The east strip holds the 8 x 29 output alignment
+pattern table, against the 14 um required. The scene partition keeps 93.1 um above its
+174.5 um macro column for the I/Q pins and the CORDIC. The column's four SRAMs stand one halo
+(2.16 um) apart, because a wire into the lowest pin of a macro breaks M4 spacing against a
+macro that abuts it from below. The east strip holds the 8 x 29 output alignment
 flops.
 
 The die is larger than the first estimate of 170 by 255 um, mainly because the channel
@@ -654,10 +656,20 @@ of the base.
 12.4 Clock tree
 ---------------
 
-The top's clock tree drives the five partition clock pins and the top's own flops. The repeater
-and output registers of the top are balanced to the partitions' internal insertion delay, so
-the boundary registers see the same clock arrival on both sides. ``apb_pclk`` has its own small
-tree in the APB region.
+Each partition has its own clock tree, built by the tree builder from its clock pin, with the
+SRAMs taken off the net during the build and hung on the register tree beside them afterwards.
+The partition's views give its internal insertion delay as the late clock-tree path of its
+clock pin.
+
+At the top, the tree builder builds the tree of the top's own registers and clock gates only.
+The five partition clock pins leave the clock net during the build, because the builder puts
+hardened blocks on a macro tree of their own and balances it against the registers with long
+delay chains (2.8 ns of insertion in the first trial). Each partition then gets a branch of its
+own: a ``BUFx12`` beside its clock pin, fed from the clock port. The partition's registers are
+balanced to the top's registers, so that the pin arrival plus the internal insertion delay lies
+within 15 ps of the mean arrival at the top's registers. An early partition gets one ``BUFx4``
+more on its branch at a time, and a late one delays the top's whole tree ahead of its root.
+``apb_pclk`` has its own small tree in the APB region.
 
 
 13 Power grid and IR drop

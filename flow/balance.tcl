@@ -1,6 +1,6 @@
 # ============================================================================
 # balance.tcl
-# Top clock tree against the partitions' insertion delay
+# Partition clock branches against the top's register tree
 # ============================================================================
 
 # Each partition's view gives its internal insertion delay as the late
@@ -19,7 +19,60 @@ foreach partition {rte_scene rte_channel} {
   dict set insertion $partition [view_insertion build/$partition/${partition}_ss.lib]
 }
 
-# Arrival at every partition register, against the mean of the top's own
+# ----------------------------------------------------------------------------
+# One branch a partition
+# ----------------------------------------------------------------------------
+
+# The partitions left the clock net before the tree was built. Each now gets
+# a buffer of its own beside its clock pin, fed from the clock port, so that
+# its arrival can be set without moving the top's registers.
+proc net_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# insert_buffer numbers the nets it makes, so the new net is found from a load
+proc first_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "Net [$net getName] has no load"
+}
+
+# The tree builder gives registers and clock gates trees of their own below
+# the port, so the top's delay goes in ahead of everything it built
+set port_net [[$block findBTerm core_clk] getNet]
+set load     [first_load $port_net]
+insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$port_net getName]] -load_pins [net_loads $port_net] \
+  -buffer_name clock_top_tree -net_name clock_top_tree
+set top_net [$load getNet]
+
+foreach name $partition_clock_insts {
+  set iterm [[$block findInst $name] findITerm core_clk]
+  $iterm connect $port_net
+  lassign [pin_centre $iterm] x y
+  insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$port_net getName]] \
+    -load_pins [get_pins $name/core_clk] -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_branch_$name -net_name clock_branch_$name
+}
+repair_clock_nets
+
+proc driving_net {inst_name pin} {
+  global block
+  return [[[$block findInst $inst_name] findITerm $pin] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
@@ -29,96 +82,76 @@ proc pin_arrival_ps {pin} {
   return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] core_clk SS] * 1e12}]
 }
 
-proc balance {} {
-  global insertion
+# Mean arrival at the top's own registers, and each partition's lead on it
+proc arrivals {} {
+  global insertion block
   estimate_parasitics -placement
   set own 0.0
   set count 0
-  set registers {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     set own [expr {$own + [dict get $corners SS] * 1e12}]
     incr count
-    lappend registers [list [dict get $corners SS] [string map {\\ ""} [sta::get_full_name $pin]]]
   }
   set own [expr {$own / $count}]
-  set total 0.0
   set rows {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $insertion $master]} {
       set arrival [pin_arrival_ps [$inst getName]/core_clk]
-      set inside [dict get $insertion $master]
-      lappend rows [list [$inst getName] $arrival $inside [expr {$arrival + $inside}]]
-      set total [expr {$total + $arrival + $inside}]
+      set inside  [dict get $insertion $master]
+      lappend rows [list [$inst getName] $arrival $inside [expr {$arrival + $inside - $own}]]
     }
   }
-  set total [expr {$total / [llength $rows]}]
-  set middle [lindex [lsort -real -index 0 $registers] [expr {[llength $registers] / 2}] 1]
-  return [list $own $total $rows $middle]
+  return [list $own $rows]
 }
 
-# Clock nets from a pin up to the clock port, through buffers and gates
-proc clock_path {pin_name} {
-  set block [ord::get_db_block]
-  lassign [split $pin_name /] inst_name pin
-  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  set path [list $net]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set input ""
-    foreach name {A CLK} {
-      set iterm [$driver findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-        break
-      }
-    }
-    if {$input eq ""} {
-      break
-    }
-    set net $input
-    lappend path $net
-  }
-  return [lreverse $path]
-}
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
 
-# The top's registers must see the same edge as the partitions' own, so the
-# earlier branch below the point where the two trees part is delayed, one
-# buffer at a time
+# A partition whose registers see the edge early gets one buffer more on its
+# own branch. If any sees it late, the top's register tree is delayed as a
+# whole instead, ahead of its root.
 set step_buffer BUFx4_ASAP7_75t_L
-set added 0
-for {set round 0} {$round < 24} {incr round} {
-  lassign [balance] own total rows middle
-  set difference [expr {$total - $own}]
-  puts [format "Clock balance: top registers %.1f ps, partition registers %.1f ps" $own $total]
-  if {abs($difference) < 15.0} {
+set tolerance   15.0
+set added       0
+for {set round 0} {$round < 80} {incr round} {
+  lassign [arrivals] own rows
+  set late  [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]]
+  set early [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 3}]]
+  puts [format "Clock balance: top registers %.1f ps, partition registers %+.1f to %+.1f ps from them" $own $early $late]
+  if {$late > $tolerance} {
+    set load [first_load $top_net]
+    insert_buffer -buffer_cell $step_buffer -net [get_nets [$top_net getName]] -load_pins [net_loads $top_net] \
+      -buffer_name clock_balance_$added -net_name clock_balance_$added
+    set top_net [$load getNet]
+    incr added
+    continue
+  }
+  if {$early > -$tolerance} {
     break
   }
-  set top_path [clock_path $middle]
-  set partition_path [clock_path [lindex $rows 0 0]/core_clk]
-  set common 0
-  while {[lindex $top_path $common] eq [lindex $partition_path $common]} {
-    incr common
+  foreach row $rows {
+    lassign $row name arrival inside lead
+    if {$lead < -$tolerance} {
+      set net [driving_net $name core_clk]
+      insert_buffer -buffer_cell $step_buffer -net [get_nets [$net getName]] -load_pins [get_pins $name/core_clk] \
+        -buffer_name clock_balance_$added -net_name clock_balance_$added
+      incr added
+    }
   }
-  set branch [expr {$difference > 0 ? [lindex $top_path $common] : [lindex $partition_path $common]}]
-  insert_buffer -buffer_cell $step_buffer -net [get_nets [$branch getName]] -buffer_name clock_balance_$added
-  incr added
 }
 
 set handle [open $build_dir/cts_balance.txt w]
 puts $handle "# Generated by flow/balance.tcl"
-puts $handle [format "%-12s %10s %10s %10s" instance pin_ps inside_ps total_ps]
+puts $handle [format "%-12s %10s %10s %10s" instance pin_ps inside_ps lead_ps]
 foreach row $rows {
-  puts $handle [format "%-12s %10.1f %10.1f %10.1f" {*}$row]
+  puts $handle [format "%-12s %10.1f %10.1f %+10.1f" {*}$row]
 }
-puts $handle [format "%-12s %10s %10s %10.1f" "top registers" "" "" $own]
+puts $handle [format "%-12s %10.1f" "top registers" $own]
 puts $handle "balance buffers: $added"
 close $handle
+
+if {$late > $tolerance || $early < -$tolerance} {
+  error "Partition clock branches not balanced within $tolerance ps"
+}

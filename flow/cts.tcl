@@ -49,6 +49,17 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
+# At the top the partitions' clock pins leave the net too. The tree builder
+# put them on a macro tree of their own, about 1.5 ns deep and unbalanced, so
+# each gets a branch of its own once the register tree is built.
+set partition_clock_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {rte_scene rte_channel}} {
+    [$inst findITerm core_clk] disconnect
+    lappend partition_clock_insts [$inst getName]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -85,7 +96,7 @@ dict for {name flops} $sram_neighbours {
 }
 
 # ----------------------------------------------------------------------------
-# Top registers against the partitions' insertion delay
+# Partition branches against the top's registers
 # ----------------------------------------------------------------------------
 
 if {$level eq "rte_core"} {
