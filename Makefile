@@ -164,7 +164,7 @@ design-bench:
 	@mkdir -p $(BUILD)/ci
 	status=0; pids=; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants > $(BUILD)/ci/$$level.log 2>&1 & \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage > $(BUILD)/ci/$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \

@@ -33,8 +33,9 @@ pin definition file            to be filled when the outline freezes
 =============================  ================================================
 
 The pins are placed by edge, as given in the following table. The two output streams of each
-channel partition leave on the east edge beside it, and the west pins face the scene
-partition's own pins.
+channel partition leave on the east edge beside it. The stream and trigger pins on the west edge
+face the scene partition's own pins and drive them without a port buffer, and ``core_clk`` and
+``core_rst_n`` enter the west edge beside the APB region.
 
 =======  ======  ================================================================
 Edge     Pins    Ports

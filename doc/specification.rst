@@ -570,11 +570,15 @@ east strip (top)           between the channel column and the     output alignme
 The channels between partitions are at most 10 um wide and carry only top routing, repeaters
 and the repeater registers. Every channel partition has its inputs on its west side and its
 outputs on its east side, so the four copies share one pin placement and one set of port
-budgets. The scene partition has its I/Q, trigger and clock pins on its west edge north of the
-SRAM column, its configuration, reset and scan pins on its south edge facing the APB region, and
-its bus outputs on its east edge facing the spine. The top pins are placed by edge as follows: the I/Q stream, trigger, ``core_clk`` and
-``core_rst_n`` on the west edge, the eight output streams on the east edge, and APB, scan and
-``test_mode`` on the south edge.
+budgets. The scene partition has its I/Q and trigger pins on its west edge north of the SRAM
+column, its clock, configuration, reset and scan pins on its south edge facing the APB region,
+and its bus outputs on its east edge facing the spine. The top pins are placed by edge as
+follows: the I/Q stream, trigger, ``core_clk`` and ``core_rst_n`` on the west edge, the eight
+output streams on the east edge, and APB, scan and ``test_mode`` on the south edge. On the west
+edge the stream and trigger pins face the scene's own across the die margin, with no port
+buffer, and ``core_clk`` and ``core_rst_n`` lie beside the APB region. The scene blocks M1 to
+M6 over the whole west column and the top's M7 runs north to south, so a west pin anywhere else
+could not reach the APB region or the spine.
 
 12.2 Macros
 -----------
@@ -592,7 +596,7 @@ Instance           Macro                 Size (um)        Orientation     Place
 ``u_pattern``      ``fakeram7_256x34``   8.93 x 42.00     R0              each channel, north-east corner
 =================  ====================  ===============  ==============  ================================
 
-The four scene macros form one column of 168 um against the west boundary of ``u_scene``,
+The four scene macros form one column of 174.5 um against the west boundary of ``u_scene``,
 with their pins facing east into the logic. The I/Q and trigger pins enter ``u_scene`` on its
 west boundary north of the column, beside the CORDIC. In each channel partition the pattern table sits in the
 north-east corner with its pins toward the steering engine, and at least 14 um of rows are kept

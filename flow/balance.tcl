@@ -57,9 +57,15 @@ set top_net [$load getNet]
 foreach name $partition_clock_insts {
   set iterm [[$block findInst $name] findITerm core_clk]
   $iterm connect $port_net
+  # The buffer stands 2 um out from the edge that carries the pin
   lassign [pin_centre $iterm] x y
+  set box [[$block findInst $name] getBBox]
+  set offsets [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set edge [lsearch -exact $offsets [tcl::mathfunc::min {*}$offsets]]
+  set x [expr {$x / double($dbu) + [lindex {-2.0 2.0 0.0 0.0} $edge]}]
+  set y [expr {$y / double($dbu) + [lindex {0.0 0.0 -2.0 2.0} $edge]}]
   insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$port_net getName]] \
-    -load_pins [get_pins $name/core_clk] -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+    -load_pins [get_pins $name/core_clk] -location [list $x $y] \
     -buffer_name clock_branch_$name -net_name clock_branch_$name
 }
 repair_clock_nets

@@ -275,12 +275,14 @@ proc place_edge_pins {edge patterns from to} {
 suppress_message PPL 70
 set placed_pins 0
 if {$level eq "rte_core"} {
-  # West pins face the scene's own, north of its SRAM column
+  # The stream pins face the scene's own, north of its SRAM column. Nothing
+  # can be placed between them, and the scene blocks M1 to M6, so a net that
+  # had to leave the west edge elsewhere could only cross it on M7.
   set scene_origin [lindex [$scene getOrigin] 1]
   set west_low  $die_y
   set west_high 0
   foreach mterm [[$scene getMaster] getMTerms] {
-    if {![regexp {^(s_axis_iq|chirp_trig|core_clk)} [$mterm getName]]} {
+    if {![regexp {^(s_axis_iq|chirp_trig)} [$mterm getName]]} {
       continue
     }
     foreach mpin [$mterm getMPins] {
@@ -289,7 +291,11 @@ if {$level eq "rte_core"} {
       set west_high [expr {max($west_high, $y)}]
     }
   }
-  incr placed_pins [place_edge_pins west [dict get $pin_sides($level) west] $west_low $west_high]
+  incr placed_pins [place_edge_pins west {s_axis_iq_tvalid s_axis_iq_tdata* chirp_trig} $west_low $west_high]
+
+  # Clock and reset enter beside the APB region, where the clock root and
+  # the reset synchronizers are placed
+  incr placed_pins [place_edge_pins west {core_clk core_rst_n} $core_y0 [expr {$scene_origin / $dbu - $partition_gap}]]
 
   # Each channel's two streams leave beside it
   for {set index 0} {$index < 4} {incr index} {

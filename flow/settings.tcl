@@ -60,14 +60,14 @@ set pin_sides(rte_channel) {
   east  {rx0_tvalid rx0_tdata* rx1_tvalid rx1_tdata* cfg_ack cfg_error cfg_rdata* scan_out*}
 }
 set pin_sides(rte_core) {
-  west  {core_clk core_rst_n s_axis_iq_tvalid s_axis_iq_tdata* chirp_trig}
+  west  {s_axis_iq_tvalid s_axis_iq_tdata* chirp_trig core_clk core_rst_n}
   east  {m_axis_rx0_* m_axis_rx1_* m_axis_rx2_* m_axis_rx3_* m_axis_rx4_* m_axis_rx5_* m_axis_rx6_* m_axis_rx7_*}
   south {apb_* test_mode scan_en scan_in* scan_out*}
 }
 set pin_sides(rte_scene) {
-  west  {core_clk s_axis_iq_tvalid s_axis_iq_tdata* chirp_trig}
+  west  {s_axis_iq_tvalid s_axis_iq_tdata* chirp_trig}
   east  {tap_valid scene_commit tap_phase* rec_valid rec_index* rec_amplitude* rec_az_sine* rec_el_sine*}
-  south {rst_n cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_error cfg_rdata* scan_en scan_in* scan_out*}
+  south {core_clk rst_n cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_error cfg_rdata* scan_en scan_in* scan_out*}
 }
 
 # ----------------------------------------------------------------------------
