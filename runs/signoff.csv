@@ -1,0 +1,16 @@
+name,figure,value
+rte_channel-base,bench_latency_cycles,36
+rte_channel-base,bench_latency_spread_cycles,0
+rte_channel-base,bench_samples_per_cycle,1
+rte_channel-base,cell_area_um2,4451.14
+rte_channel-base,core_area_um2,8330.9
+rte_channel-base,die_area_um2,8748.93
+rte_channel-base,excepted_endpoints,0
+rte_channel-base,exceptions,1
+rte_channel-base,hold_slack_ns,0.00493
+rte_channel-base,period_ns,0.941
+rte_channel-base,power_mw,13.2191
+rte_channel-base,setup_slack_ns,0.027974
+rte_channel-base,synth_cells,28671
+rte_channel-base,timed_endpoints,18522
+rte_channel-base,wire_length_um,132022
