@@ -11,6 +11,12 @@ export NUM_CORES
 export TMPDIR := /tmp
 
 STAMP    := python3 scripts/stamp.py
+
+# Levels whose routed database gets the ECO stage. The scene's ECO route
+# stops on a scan flop's SE pin without an access point (DRT-1231), so the
+# scene goes on from detailed route with its slew and hold misses listed
+# as open items
+ECO_LEVELS := rte_channel rte_core
 OPENROAD := openroad -no_init -exit
 YOSYS    := yosys -q
 
@@ -80,7 +86,12 @@ $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/drt.odb $(3) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/drt.odb $(3) flow/eco.tcl flow/extract.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+ifeq ($(filter $(1),$(ECO_LEVELS)),)
+	@echo "No ECO stage for $(1): its routed database goes on unchanged" | tee $(BUILD)/$(1)/eco.log
+	cp $(BUILD)/$(1)/drt.odb $$@
+else
 	LEVEL=$(1) $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco.log; false)
+endif
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(3) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/eco.odb $(3) flow/finish.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc

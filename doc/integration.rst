@@ -24,9 +24,9 @@ Core: Block Specification*, section 12.3, and is not frozen yet.
 =============================  ================================================
 Item                           Value
 =============================  ================================================
-die outline                    185.66 x 287.55 um, derived with the channel
+die outline                    185.65 x 287.55 um, derived with the channel
                                outline of the final revision at 56%
-aspect ratio                   1.549, portrait
+aspect ratio                   1.548, portrait
 pin layers                     M4 on the west and east edges, M5 on the south
                                edge
 pin definition file            to be filled when the outline freezes

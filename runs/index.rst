@@ -20,4 +20,7 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 3      2026-12-20  rte_scene    detailed route  +1.4       0         +7.9      0         1,492  13,976      ``routing_pin_shapes.rst``
 4      2026-12-20  rte_channel  GDS, sign-off   +25.3      0         +4.7      0         0      31,523      ``channel_routed.rst``
 5      2026-12-20  rte_scene    detailed route  -21.6      -25.0     0.0       0         3      \-          ``scene_routed.rst``
+6      2026-12-20  rte_core     clock tree      \-         \-        \-        \-        \-     \-          ``top_clock_tree.rst``
+7      2026-12-20  rte_channel  GDS, sign-off   +28.0      0         +5.8      0         0      31,540      ``partitions_rebuilt.rst``
+7      2026-12-20  rte_scene    GDS, sign-off   -1.9       -1.9      +1.6      0         0      18,320      ``partitions_rebuilt.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================
