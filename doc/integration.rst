@@ -10,8 +10,10 @@ types inside it (``rte_scene`` once and ``rte_channel`` four times). The ports a
 specified in *Malton-RTE Echo-Synthesis Core: Interface*, and the function, floorplan and budgets
 in *Malton-RTE Echo-Synthesis Core: Block Specification*.
 
-Nothing is signed off yet. No level has passed sign-off, and no view listed here has been built.
-Figures in this document are planned values unless a run is named.
+The channel partition has passed sign-off. The scene partition and the top have open items,
+listed in the repository's open-items file, so the block as a whole is not signed off. The views
+listed here are built by ``make handoff`` from the routed databases. Figures in this document
+are planned values unless a run is named.
 
 1.1 Outline and pins
 --------------------

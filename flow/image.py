@@ -30,9 +30,9 @@ groups = {
         ("registers", "#9467bd", r"u_registers\b"),
     ],
     "rte_core": [
-        ("APB and crossing", "#9467bd", r"u_apb_slave\b|u_crossing\b|u_config_router\b|u_reset\b"),
-        ("repeaters", "#ff7f0e", r"u_repeater\d"),
-        ("output alignment", "#2ca02c", r"u_output_align\d"),
+        ("APB and crossing", "#9467bd", r"u_apb_slave\b|u_crossing\b|u_config_router\b|u_reset\b|apb_|request_|cfg_|core_rst"),
+        ("repeaters", "#ff7f0e", r"u_repeater\d|channel_|scene_"),
+        ("output alignment", "#2ca02c", r"u_output_align\d|m_axis_"),
     ],
 }[level]
 other = ("buffers, clock tree", "#b0b0b0")

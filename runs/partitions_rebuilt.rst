@@ -42,8 +42,25 @@ were taken out again. The scene therefore goes on from its detailed route withou
 (``ECO_LEVELS`` in the Makefile), and its scan-enable slew, shift hold and the 1.9 ps of setup
 stay open.
 
+The cause was found afterwards in ``drt.odb``, not in the ECO's placement. The SE pin's M2 wire
+(net ``net2886``) was saved in two pieces that meet at (19.950, 214.875), on the gcell line at
+x 19.950, which is a worker edge of the router's first iteration, and inside the pin's own M2 bar
+(19.921 to 20.939). In an ECO the first three iterations are incremental and keep every routed
+net. The worker west of the line takes the pin in through the split end, holds none of its access
+points, and stops. No cell within 5 um of the flop differs between ``drt.odb`` and the ECO's
+database, and pin access for the flop, computed in a session of its own, finds its points. A scan
+of ``drt.odb`` finds 14 nets split this way inside one of their own pins (mostly SE and SI bars),
+on worker edges of the first three iterations.
+
+The fix is to route again, besides the nets of new and resized cells, every net whose wire has an
+M1 or M2 vertex on a gcell line inside the box of one of its own pins (16 more nets on the scene).
+With it, a copy of the scene's ECO stage passed the three incremental iterations (2,314, 764 and
+737 markers, about 15 minutes each on four threads) without DRT-1231. It was stopped in the fourth
+iteration, so the fix has not been seen to reach 0 markers, and it is not yet in ``flow/eco.tcl``:
+it changes the ECO stage of every level, so the channel and the top would have to be routed again.
+
 3 Not Checked
 =============
 
-The cause of the scene's DRT-1231 is not found. The scene's ECO (35 slew buffers on 33
-scan-enable nets, 13 hold buffers, one cell resized for setup) has not been routed.
+The scene's ECO (35 slew buffers on 33 scan-enable nets, 13 hold buffers, one cell resized for
+setup) has not been routed to the end, so its post-repair timing is not known.

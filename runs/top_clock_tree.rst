@@ -51,4 +51,4 @@ net (792 fF) and whose output arcs lack its insertion delay. For the last attemp
 copy of that view had its clock pin capacitance set to 2 fF, the value of a buffered tree. The
 hold figures at the scene's
 boundary (down to -207 ps) are therefore not those of the routed view, and the trial's hold
-repair is not a result. The top was rebuilt from the routed partition views afterwards (run 7).
+repair is not a result. The top was rebuilt from the routed partition views afterwards (run 8).

@@ -7,57 +7,86 @@ antennas, with scenes loaded over APB3 and stepped by the chirp trigger. The cor
 levels: the top `rte_core`, one scene partition `rte_scene` and four channel partitions
 `rte_channel`.
 
-![Routed channel partition, cells coloured by unit](runs/rte_channel_final.png)
+![Routed top level with the scene partition and four channel partitions, top cells coloured by unit](runs/rte_core_final.png)
 
-The picture shows one routed channel partition (run 4 in `runs/index.rst`). The top level has not
-been routed yet.
+The picture shows the routed top level of run 8 in `runs/index.rst`, with the partitions as
+blocks. The partitions' own pictures are `runs/rte_scene_final.png` and `runs/rte_channel_final.png`.
 
-**The design is not signed off.** No level has passed sign-off yet.
+**The design is not signed off.** The channel partition passes sign-off (run 7). The scene
+partition and the top have open items, listed in `signoff/pending` and below.
 
 ## Targets and results
 
-The targets of the specification are listed below with the measured results. Figures marked
-RTL come from the testbench on the RTL (`+test=workload`). Figures marked placed come from run 2
-(placed databases with ideal clocks, before clock tree and routing), and figures marked routed from
-run 4 (the channel partition, extracted, in its whole sign-off run). The runs are listed in
-`runs/index.rst`.
+The targets of the specification are listed below with the measured results. Figures marked RTL
+come from the testbench on the RTL (`+test=workload`). The others come from the whole sign-off
+runs of run 7 (partitions) and run 8 (top), on extracted parasitics, except the placed cell
+counts and utilizations, which the flow reports. The runs are listed in `runs/index.rst`.
 
-| Target                               | Specification                         | Measured                                               |
-|--------------------------------------|---------------------------------------|--------------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | WNS +0.1 ps (placed); channel +25.3 ps (routed)        |
-| Hold at SS and FF                    | 8 ps uncertainty, 5% OCV              | channel +5.4 ps at FF, every mode (routed, after ECO)  |
-| APB clock                            | 10 ns, asynchronous                   | not yet run                                            |
-| Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                              |
-| Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                               |
-| Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                |
-| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | not yet run                                            |
-| Placed cells                         | about 121,000                         | 132,909 (placed)                                       |
-| Utilization, both partitions         | 56% with the final revision           | channel 58.2% with taps (base, routed); scene 57.5% (placed) |
-| SLVT share at each level             | at most 32% (25% planned)             | 2.3% or less (placed)                                  |
-| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.28% (routed, after ECO); top not yet run     |
-| Outline                              | rectangle about 1.5:1, channels 10 um | 185.66 x 287.55 um, 1.549:1, spine 9.72 um (derived; the top is not yet re-placed) |
-| DRC and LVS                          | clean                                 | channel clean (routed); scene and top not yet run      |
+| Target                               | Specification                         | Measured (routed, extracted)                                       |
+|--------------------------------------|---------------------------------------|--------------------------------------------------------------------|
+| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +28.0 ps, scene -1.9 ps, top -5.4 ps                       |
+| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +4.9 ps; scene -36.6 ps and top -103.8 ps, both in shift on the scan enable; top -5.8 ps at FF in func |
+| APB clock                            | 10 ns, asynchronous                   | met in func; top shift setup -4.2 ns from `scan_en` to the APB flops |
+| Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                          |
+| Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                           |
+| Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                            |
+| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in func at every level; top port skew 76.4 ps against 47.05 ps |
+| Placed cells                         | about 121,000                         | 133,062 placed, 149,211 after trees, repair and ECO                |
+| Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 58.3% final; scene 57.7% placed, 62.0% final |
+| SLVT share at each level             | at most 32% (25% planned)             | channel 1.8%, scene 4.5%, top 0.3%                                 |
+| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.28%, scene 0.49%, top 0.97% (power 79.2 mW at TT on the workload)                            |
+| Outline                              | rectangle about 1.5:1, channels 10 um | 185.65 x 287.55 um, 1.548:1, spine 9.72 um                         |
+| DRC and LVS                          | clean                                 | channel and scene pass; top LVS passes, DRC passes (258 rules)               |
+
+## Sign-off verdicts
+
+Each level's verdict from its last whole `signoff run` is given below.
+
+| Level         | Verdict            | Open items                                                        | Run   |
+|---------------|--------------------|-------------------------------------------------------------------|-------|
+| `rte_channel` | SIGNOFF PASS       | none (27 checks pass)                                             | run 7 |
+| `rte_scene`   | SIGNOFF OPEN       | slack, clocks (25 checks pass)                                    | run 7 |
+| `rte_core`    | SIGNOFF FAIL       | slack, electrical, clocks failed; levels open (the scene)         | run 8 |
+
+The project's own checks on the final netlists and databases: scan shift through every chain
+passes at every level, the four-state reset simulation passes on RTL, synthesized and final
+netlists of every level, and the utilization, Vt, outline, channel, layer, orientation and pin
+checks pass. Flat timing of the top with all five partitions (both netlists and each level's
+SPEF) fails: -5.4 ps of setup at SS and -12.4 ps of hold at FF in func, the shift-mode misses on
+the scan enable that sign-off also shows, and two nets left without parasitics.
+
+## RTL freeze
+
+The RTL is frozen at commit `6e3f7c6` (the rising-edge trigger and the staged APB request were
+its last changes, each from a case of the design review). Later RTL changes need a reason from a
+report, a review or a failing test, and CI runs coverage from this point on. The die outline that
+the utilization targets give is derived in *Malton-RTE Echo-Synthesis Core: Block Specification*,
+section 12.3: 185.65 x 287.55 um (1.548:1), with the channel outline taken from the final
+revision at 56%.
 
 ## Status
 
 Closed: the block specification, the interface with its register map and collision outcomes,
-the design review of the plan, the reference model, the RTL of every level with eight
-scatterers, and the testbench. Its twelve runs pass on the RTL in about 11 s, and the mutant and
-coverage bars are met at every level (top: 30 of 30 and 18 of 20 mutants, 99.9% of lines and
-99.7% of branches). The channel outline is taken from the final revision at 56% (design review
-R10), which puts the base channel near 54% rather than the planned 52%, because the final
-revision adds only 3.7% to the channel.
+the design review with its fifteen findings, the reference model, the RTL of every level with
+eight scatterers, and the testbench. Its twelve runs pass on the RTL, and the mutant and coverage
+bars are met at every level. The final revision passes its bench at every level but has not been
+placed or routed.
 
 Open:
 
-- The channel partition is routed to GDS. Its whole run (run 4) failed only on the scan enable
-  tree, which a scripted ECO stage repaired; timing, power and IR pass after it, but the whole
-  run has not been repeated. The scene is routed with three spacing markers at its SRAM joints
-  and -21.6 ps of setup, and needs a gap between its stacked SRAMs. The top has not been routed.
+- The scene has no ECO stage yet: its ECO route stopped on DRT-1231, whose cause (a wire split
+  on a router worker edge inside the pin it feeds) and fix are in `runs/partitions_rebuilt.rst`.
+  Its setup (-1.9 ps), shift hold on the scan enable and clock slew on three pins stay open.
+- The top misses by a few picoseconds after its one ECO round, its scan enable misses setup and
+  hold in shift mode, its output alignment registers are clocked 76 ps after the mean of the
+  port registers, and its stream inputs have no port buffer because no row lies between the west
+  pins and the scene (`runs/top_routed.rst`).
 - The final revision passes its bench at every level but has not been placed or routed.
-- The two mutant survivors that remain change nothing at the ports (a steering value multiplied
-  by an amplitude of zero, and extra reads in free slots). The bench does not reach the
-  saturation of the dropped-trigger count (65,535 triggers).
+- The mutant survivors change nothing at the ports that the bench can see: a steering clock-gate
+  enable whose stale value only meets an amplitude of 0, and a prefetch-scan restart that only
+  adds reads in free slots (top); at the partition levels a scan-enable or reset stuck value
+  inside the steering engine and a word-buffer load in the reset cycle. The bench does not reach
+  the saturation of the dropped-trigger count (65,535 triggers).
 - Every open sign-off item stands in `signoff/pending` with its figure.
 
 ## Tools
@@ -77,7 +106,7 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 
 | Command        | What it does                                                                                                        |
 |----------------|---------------------------------------------------------------------------------------------------------------------|
-| `make ci`      | what CI runs: the bench through `signoff`, placement of the channel partition, early checks and the floorplan check |
+| `make ci`      | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks and the floorplan check |
 | `make signoff` | rebuilds every level from a clean checkout and runs `signoff` on each (hours)                                       |
 | `make cases`   | regenerates the test vectors in `tests/cases/` from the model                                                       |
 | `make handoff` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)                                                   |
