@@ -89,6 +89,8 @@ set_input_delay  {*}$apb_arrival -min 0    -add_delay [get_ports scan_en]
 set_max_delay 941 -ignore_clock_latency -from [all_registers -clock apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [all_registers -clock apb_pclk] -to [get_clocks core_clk]
 
-# The acknowledge and read data back to the APB side follow the same handshake
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# The acknowledge and read data back to the APB side follow the same handshake.
+# This bound also starts at the registers, since scan_en's core-side input
+# delay would otherwise be held to one core period on its way to the APB flops.
+set_max_delay 941 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks apb_pclk]

@@ -55,13 +55,19 @@ workload) and IR drop (0.97% against the top's 1.5%). What failed::
     fail slew/func/SS: 21 pins over; worst place501/A 0.5162 ns (at most 0.32)
     fail port_buffers: 26 ports meet logic with no buffer or pad between: chirp_trig, s_axis_iq_tdata[0], ...
 
-The levels check is open because the scene's run is open. The shift-mode misses come from the
-scan enable, which reaches the APB flops across the die (its setup miss of 4.2 ns is the size of
-the APB-side input delay, so the bound that the shift SDC puts on it must be checked first). The
+The levels check is open because the scene's run is open. The shift-mode setup miss of 4.2 ns
+was a constraint fault: the shift SDC bounded every path from ``core_clk`` to ``apb_pclk`` to one
+core period, and ``scan_en``, which carries a core-side input delay of 4 ns in that mode, fell
+under the bound on its way to the APB flops. The bound now starts at the core registers, as its
+reverse already did. A second whole run on the same database, with the changed SDC and the open
+items listed, passes shift setup: its slack check passed 37 of 42 items, the other five being the
+listed func and shift-hold misses. The shift-mode hold misses are real:
+the scan enable reaches some flops before their clock. The
 port skew comes from the output alignment registers in the east strip, which the tree clocks
 about 76 ps after the mean of the port registers. The stream inputs were left without port
 buffers on purpose, because no row lies between the west pins and the scene (run 6), and a
 buffer column west of the scene, or an allowance with its reason, is needed. Flat timing of the
 top with the five partitions gave -5.4 ps of setup at SS and -12.4 ps of hold at FF in func, the
-hold 6.6 ps worse than the top's own view of the same path, and it found two nets without
-parasitics.
+hold 6.6 ps worse than the top's own view of the same path, and -104.2 ps of shift hold; with the
+changed SDC its shift setup is +347.4 ps. It found two nets without parasitics at every mode and
+corner, which are not yet identified.

@@ -26,7 +26,7 @@ counts and utilizations, which the flow reports. The runs are listed in `runs/in
 |--------------------------------------|---------------------------------------|--------------------------------------------------------------------|
 | Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +28.0 ps, scene -1.9 ps, top -5.4 ps                       |
 | Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +4.9 ps; scene -36.6 ps and top -103.8 ps, both in shift on the scan enable; top -5.8 ps at FF in func |
-| APB clock                            | 10 ns, asynchronous                   | met in func; top shift setup -4.2 ns from `scan_en` to the APB flops |
+| APB clock                            | 10 ns, asynchronous                   | setup met in both modes at every level                             |
 | Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                          |
 | Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                           |
 | Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                            |
@@ -52,8 +52,8 @@ The project's own checks on the final netlists and databases: scan shift through
 passes at every level, the four-state reset simulation passes on RTL, synthesized and final
 netlists of every level, and the utilization, Vt, outline, channel, layer, orientation and pin
 checks pass. Flat timing of the top with all five partitions (both netlists and each level's
-SPEF) fails: -5.4 ps of setup at SS and -12.4 ps of hold at FF in func, the shift-mode misses on
-the scan enable that sign-off also shows, and two nets left without parasitics.
+SPEF) fails: -5.4 ps of setup at SS and -12.4 ps of hold at FF in func, -104.2 ps of shift-mode
+hold on the scan enable, which sign-off also shows, and two nets left without parasitics.
 
 ## RTL freeze
 
@@ -75,12 +75,12 @@ placed or routed.
 Open:
 
 - The scene has no ECO stage yet: its ECO route stopped on DRT-1231, whose cause (a wire split
-  on a router worker edge inside the pin it feeds) and fix are in `runs/partitions_rebuilt.rst`.
+  on a router worker edge inside the pin it feeds) and fix are in the record of run 7.
   Its setup (-1.9 ps), shift hold on the scan enable and clock slew on three pins stay open.
-- The top misses by a few picoseconds after its one ECO round, its scan enable misses setup and
-  hold in shift mode, its output alignment registers are clocked 76 ps after the mean of the
+- The top misses by a few picoseconds after its one ECO round, its scan enable misses hold in
+  shift mode, its output alignment registers are clocked 76 ps after the mean of the
   port registers, and its stream inputs have no port buffer because no row lies between the west
-  pins and the scene (`runs/top_routed.rst`).
+  pins and the scene (record of run 8).
 - The final revision passes its bench at every level but has not been placed or routed.
 - The mutant survivors change nothing at the ports that the bench can see: a steering clock-gate
   enable whose stale value only meets an amplitude of 0, and a prefetch-scan restart that only
@@ -104,12 +104,12 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 
 ## Running
 
-| Command        | What it does                                                                                                        |
-|----------------|---------------------------------------------------------------------------------------------------------------------|
+| Command        | What it does                                                                                                                              |
+|----------------|-------------------------------------------------------------------------------------------------------------------------------------------|
 | `make ci`      | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks and the floorplan check |
-| `make signoff` | rebuilds every level from a clean checkout and runs `signoff` on each (hours)                                       |
-| `make cases`   | regenerates the test vectors in `tests/cases/` from the model                                                       |
-| `make handoff` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)                                                   |
+| `make signoff` | rebuilds every level from a clean checkout and runs `signoff` on each (hours)                                                             |
+| `make cases`   | regenerates the test vectors in `tests/cases/` from the model                                                                             |
+| `make handoff` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)                                                                         |
 
 ## Documents
 
