@@ -60,7 +60,8 @@ was a constraint fault: the shift SDC bounded every path from ``core_clk`` to ``
 core period, and ``scan_en``, which carries a core-side input delay of 4 ns in that mode, fell
 under the bound on its way to the APB flops. The bound now starts at the core registers, as its
 reverse already did. A second whole run on the same database, with the changed SDC and the open
-items listed, passes shift setup: its slack check passed 37 of 42 items, the other five being the
+items listed, gave SIGNOFF OPEN with 25 checks passed and slack, clocks, electrical and levels
+open. It passes shift setup: its slack check passed 37 of 42 items, the other five being the
 listed func and shift-hold misses. The shift-mode hold misses are real:
 the scan enable reaches some flops before their clock. The
 port skew comes from the output alignment registers in the east strip, which the tree clocks
