@@ -3,20 +3,20 @@
 # Flow, checks and hand-off of the echo-synthesis core
 # ============================================================================
 
+# Threads of each level's stages, fixed so that a run repeats exactly
+THREADS_rte_channel := 8
+THREADS_rte_scene   := 8
+THREADS_rte_core    := 8
+
+# Threads of the project's own checks
 NUM_CORES ?= 4
 LEVELS    := rte_channel rte_scene rte_core
 BUILD     := build
 
-export NUM_CORES
 export TMPDIR := /tmp
 
 STAMP    := python3 scripts/stamp.py
 
-# Levels whose routed database gets the ECO stage. The scene's ECO route
-# stops on a scan flop's SE pin without an access point (DRT-1231), so the
-# scene goes on from detailed route with its slew and hold misses listed
-# as open items
-ECO_LEVELS := rte_channel rte_core
 OPENROAD := openroad -no_init -exit
 YOSYS    := yosys -q
 
@@ -24,6 +24,7 @@ rtl_files = $(shell python3 scripts/design_files.py designs/$(1).json)
 
 SYNTH_SCRIPTS := flow/synth.tcl flow/platform.tcl flow/settings.tcl
 STAGE_SCRIPTS := flow/common.tcl flow/platform.tcl flow/settings.tcl
+ECO_SCRIPTS   := flow/eco.tcl flow/extract.tcl flow/clock_slew.tcl
 
 .PHONY: all synth floorplan pdn place cts grt drt final images cases ci signoff clean FORCE
 .PHONY: check-floorplan check-floorplan-bad early design-bench
@@ -42,73 +43,75 @@ $(BUILD)/$(1)/synth.stamp: FORCE
 	@$(STAMP) $$@ $$(call rtl_files,$(1)) $(SYNTH_SCRIPTS)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
-	LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) RTL_FILES="$$(call rtl_files,$(1))" \
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) RTL_FILES="$$(call rtl_files,$(1))" \
 	  $(YOSYS) -l $(BUILD)/$(1)/synth.log -c flow/synth.tcl
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(2) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/synth.v $(2) flow/floorplan.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
-	LEVEL=$(1) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/floorplan.log; false)
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/floorplan.log; false)
 
 $(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
-	LEVEL=$(1) $(OPENROAD) flow/pdn.tcl > $(BUILD)/$(1)/pdn.log 2>&1 || (tail -20 $(BUILD)/$(1)/pdn.log; false)
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/pdn.tcl > $(BUILD)/$(1)/pdn.log 2>&1 || (tail -20 $(BUILD)/$(1)/pdn.log; false)
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb $(3) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/pdn.odb $(3) flow/place.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
-	LEVEL=$(1) $(OPENROAD) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1 || (tail -20 $(BUILD)/$(1)/place.log; false)
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1 || (tail -20 $(BUILD)/$(1)/place.log; false)
 
 # Stages after placement read the previous checkpoint and write their own
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(3) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(3) flow/cts.tcl $(5) $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
-	LEVEL=$(1) $(OPENROAD) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 || (tail -20 $(BUILD)/$(1)/cts.log; false)
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 || (tail -20 $(BUILD)/$(1)/cts.log; false)
 
 $(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb $(3) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/cts.odb $(3) flow/grt.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
-	LEVEL=$(1) $(OPENROAD) flow/grt.tcl > $(BUILD)/$(1)/grt.log 2>&1 || (tail -20 $(BUILD)/$(1)/grt.log; false)
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/grt.tcl > $(BUILD)/$(1)/grt.log 2>&1 || (tail -20 $(BUILD)/$(1)/grt.log; false)
 
 $(BUILD)/$(1)/drt.stamp: $(BUILD)/$(1)/grt.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/grt.odb flow/drt.tcl $(STAGE_SCRIPTS)
 
 $(BUILD)/$(1)/drt.odb: $(BUILD)/$(1)/drt.stamp
-	LEVEL=$(1) $(OPENROAD) flow/drt.tcl > $(BUILD)/$(1)/drt.log 2>&1 || (tail -20 $(BUILD)/$(1)/drt.log; false)
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/drt.tcl > $(BUILD)/$(1)/drt.log 2>&1 || (tail -20 $(BUILD)/$(1)/drt.log; false)
 
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/drt.odb $(3) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/drt.odb $(3) flow/eco.tcl flow/extract.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+# The ECO stage makes two rounds on the routed database
+$(BUILD)/$(1)/eco1.stamp: $(BUILD)/$(1)/drt.odb $(3) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/drt.odb $(3) $(ECO_SCRIPTS) $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+
+$(BUILD)/$(1)/eco1.odb: $(BUILD)/$(1)/eco1.stamp
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) ECO_INPUT=drt ECO_OUTPUT=eco1 $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/eco1.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco1.log; false)
+
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/eco1.odb $(3) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/eco1.odb $(3) $(ECO_SCRIPTS) $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
-ifeq ($(filter $(1),$(ECO_LEVELS)),)
-	@echo "No ECO stage for $(1): its routed database goes on unchanged" | tee $(BUILD)/$(1)/eco.log
-	cp $(BUILD)/$(1)/drt.odb $$@
-else
-	LEVEL=$(1) $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco.log; false)
-endif
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) ECO_INPUT=eco1 ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco.log; false)
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(3) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/eco.odb $(3) flow/finish.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.stamp
-	LEVEL=$(1) $(OPENROAD) flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || (tail -20 $(BUILD)/$(1)/finish.log; false)
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || (tail -20 $(BUILD)/$(1)/finish.log; false)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(4)
 	$$$$PYTHON_EXE flow/gds.py $(1) > $(BUILD)/$(1)/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/gds.log; false)
 
 # Pictures of the placed and the final layout
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl flow/image.py
-	LEVEL=$(1) STAGE=place $(OPENROAD) flow/image.tcl > $(BUILD)/$(1)/image_place.log 2>&1
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) STAGE=place $(OPENROAD) flow/image.tcl > $(BUILD)/$(1)/image_place.log 2>&1
 	$$$$PYTHON_EXE flow/image.py $(1) place
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/image.tcl flow/image.py
-	LEVEL=$(1) STAGE=final $(OPENROAD) flow/image.tcl > $(BUILD)/$(1)/image_final.log 2>&1
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) STAGE=final $(OPENROAD) flow/image.tcl > $(BUILD)/$(1)/image_final.log 2>&1
 	$$$$PYTHON_EXE flow/image.py $(1) final
 
 synth-$(1): $(BUILD)/$(1)/synth.v
@@ -118,11 +121,12 @@ place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 grt-$(1): $(BUILD)/$(1)/grt.odb
 drt-$(1): $(BUILD)/$(1)/drt.odb
+eco1-$(1): $(BUILD)/$(1)/eco1.odb
 eco-$(1): $(BUILD)/$(1)/eco.odb
 final-$(1): $(BUILD)/$(1)/final.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 image-$(1): $(BUILD)/$(1)/place.png $(BUILD)/$(1)/final.png
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) drt-$(1) eco-$(1) final-$(1) gds-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) drt-$(1) eco1-$(1) eco-$(1) final-$(1) gds-$(1) image-$(1)
 endef
 
 # Partitions hand the top an abstract of their routed layout; CI's early run
@@ -145,7 +149,7 @@ $(3)/abstract.stamp: $(BUILD)/$(1)/$(2).odb FORCE
 
 $(3)/$(1).lef $(3)/$(1)_ss.lib $(3)/$(1)_tt.lib $(3)/$(1)_ff.lib &: $(3)/abstract.stamp
 	for corner in SS TT FF; do \
-	  LEVEL=$(1) STAGE=$(2) VIEW_DIR=$(3) CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl > $(3)/abstract_$$$$corner.log 2>&1 || \
+	  NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) STAGE=$(2) VIEW_DIR=$(3) CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl > $(3)/abstract_$$$$corner.log 2>&1 || \
 	    { tail -20 $(3)/abstract_$$$$corner.log; exit 1; }; \
 	done
 endef

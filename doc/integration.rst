@@ -26,9 +26,9 @@ Core: Block Specification*, section 12.3, and is not frozen yet.
 =============================  ================================================
 Item                           Value
 =============================  ================================================
-die outline                    185.65 x 287.55 um, derived with the channel
+die outline                    189.97 x 287.55 um, derived with the channel
                                outline of the final revision at 56%
-aspect ratio                   1.548, portrait
+aspect ratio                   1.514, portrait
 pin layers                     M4 on the west and east edges, M5 on the south
                                edge
 pin definition file            to be filled when the outline freezes
@@ -36,7 +36,7 @@ pin definition file            to be filled when the outline freezes
 
 The pins are placed by edge, as given in the following table. The two output streams of each
 channel partition leave on the east edge beside it. The stream and trigger pins on the west edge
-face the scene partition's own pins and drive them without a port buffer, and ``core_clk`` and
+face the scene partition's own pins across a strip of port buffers, and ``core_clk`` and
 ``core_rst_n`` enter the west edge beside the APB region.
 
 =======  ======  ================================================================

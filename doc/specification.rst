@@ -555,6 +555,8 @@ to east, as given in the following table.
 =========================  =====================================  =====================================
 Region                     Place                                  Contents
 =========================  =====================================  =====================================
+west strip (top)           between the west edge and ``u_scene``  port buffers of the I/Q stream and
+                                                                  the trigger
 ``u_scene``                west column, above the APB region      input conversion, delay memories,
                                                                   taps, scene tables
 APB region (top)           south-west corner                      APB slave, crossing, configuration
@@ -575,8 +577,8 @@ column, its clock, configuration, reset and scan pins on its south edge facing t
 and its bus outputs on its east edge facing the spine. The top pins are placed by edge as
 follows: the I/Q stream, trigger, ``core_clk`` and ``core_rst_n`` on the west edge, the eight
 output streams on the east edge, and APB, scan and ``test_mode`` on the south edge. On the west
-edge the stream and trigger pins face the scene's own across the die margin, with no port
-buffer, and ``core_clk`` and ``core_rst_n`` lie beside the APB region. The scene blocks M1 to
+edge the stream and trigger pins face the scene's own across the west strip, which holds their
+port buffers, and ``core_clk`` and ``core_rst_n`` lie beside the APB region. The scene blocks M1 to
 M6 over the whole west column and the top's M7 runs north to south, so a west pin anywhere else
 could not reach the APB region or the spine.
 
@@ -634,11 +636,12 @@ channel between channel partitions              2.16 um
 channel column, top core height                 4 x 69.12 + 3 x 2.16 + 0.27 =
                                                 283.23 um
 APB region below ``u_scene``                    283.23 - 269.73 - 2.16 = 11.34 um
+west strip                                      2 x 2.16 = 4.32 um
 spine                                           9.72 um, limit 10 um
 east strip                                      8.10 um
-top core width                                  36.94 + 9.72 + 126.58 + 8.10 =
-                                                181.33 um
-die, with 2.16 um on every side                 185.65 x 287.55 um, ratio 1.548
+top core width                                  4.32 + 36.94 + 9.72 + 126.58 +
+                                                8.10 = 185.65 um
+die, with 2.16 um on every side                 189.97 x 287.55 um, ratio 1.514
 ==============================================  =====================================
 
 The channel column holds one spare row (0.27 um), because each copy is placed with its pins on
@@ -650,7 +653,9 @@ pattern table, against the 14 um required. The scene partition keeps 93.1 um abo
 174.5 um macro column for the I/Q pins and the CORDIC. The column's four SRAMs stand one halo
 (2.16 um) apart, because a wire into the lowest pin of a macro breaks M4 spacing against a
 macro that abuts it from below. The east strip holds the 8 x 29 output alignment
-flops.
+flops. The west strip holds the 26 port buffers of the I/Q stream and the trigger. It is two
+halos wide, because the taps cut the rows within one halo of the scene partition, and every
+port must meet a buffer before any logic.
 
 The die is larger than the first estimate of 170 by 255 um, mainly because the channel
 partition synthesized to 28,672 cells against the estimated 23,000. These figures are not final.

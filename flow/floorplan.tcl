@@ -77,7 +77,10 @@ if {$level eq "rte_core"} {
   # The channel column sets the height, the scene sits above the APB region
   lassign [master_size rte_scene]   scene_x   scene_y
   lassign [master_size rte_channel] channel_x channel_y
-  set core_x [expr {$scene_x + $spine_width + $channel_x + $east_strip}]
+  # A strip west of the scene holds the stream inputs' port buffers. It is
+  # wider than the rows that the taps cut off beside the scene's halo.
+  set west_strip [expr {2 * $macro_halo}]
+  set core_x [expr {$west_strip + $scene_x + $spine_width + $channel_x + $east_strip}]
   set core_y [expr {4 * $channel_y + 3 * $partition_gap}]
   set core_x [expr {ceil($core_x / $site_width) * $site_width}]
   # One spare row, because place_macro puts each channel's pins on track
@@ -215,8 +218,8 @@ if {$level eq "rte_core"} {
   # Scene in the west column above the APB region, channels stacked south to
   # north in the east column, all in R0 so the four share one pin placement
   set scene [lindex [find_macros rte_scene] 0]
-  place_inside $scene $core_x0 [expr {$core_y1 - $scene_y}] R0
-  set channel_column [expr {$core_x0 + $scene_x + $spine_width}]
+  place_inside $scene [expr {$core_x0 + $west_strip}] [expr {$core_y1 - $scene_y}] R0
+  set channel_column [expr {$core_x0 + $west_strip + $scene_x + $spine_width}]
   for {set index 0} {$index < 4} {incr index} {
     set channel [$block findInst u_channel$index]
     place_inside $channel $channel_column [expr {$core_y0 + $index * ($channel_y + $partition_gap)}] R0
@@ -275,8 +278,8 @@ proc place_edge_pins {edge patterns from to} {
 suppress_message PPL 70
 set placed_pins 0
 if {$level eq "rte_core"} {
-  # The stream pins face the scene's own, north of its SRAM column. Nothing
-  # can be placed between them, and the scene blocks M1 to M6, so a net that
+  # The stream pins face the scene's own, north of its SRAM column, across
+  # the strip of their port buffers. The scene blocks M1 to M6, so a net that
   # had to leave the west edge elsewhere could only cross it on M7.
   set scene_origin [lindex [$scene getOrigin] 1]
   set west_low  $die_y
@@ -305,7 +308,7 @@ if {$level eq "rte_core"} {
   }
 
   # APB and test pins under the APB region
-  incr placed_pins [place_edge_pins south [dict get $pin_sides($level) south] $core_x0 [expr {$core_x0 + $scene_x + $spine_width}]]
+  incr placed_pins [place_edge_pins south [dict get $pin_sides($level) south] $core_x0 [expr {$core_x0 + $west_strip + $scene_x + $spine_width}]]
 }
 foreach {edge patterns} [expr {$level eq "rte_core" ? {} : $pin_sides($level)}] {
   set from $core_y0

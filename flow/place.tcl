@@ -156,36 +156,6 @@ while {$removed} {
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# At the top, the stream inputs face the scene's pins across the die margin,
-# where no row lies. Their port buffers are taken out again, and the nets are
-# kept from repair, since any cell on them would be placed beyond the scene.
-if {$level eq "rte_core"} {
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^(s_axis_iq|chirp_trig)} [$bterm getName]]} {
-      continue
-    }
-    set port_net [$bterm getNet]
-    foreach iterm [$port_net getITerms] {
-      set buffer [$iterm getInst]
-      set buffered_net [[$buffer findITerm Y] getNet]
-      foreach load [$buffered_net getITerms] {
-        if {[$load getInst] ne $buffer} {
-          $load disconnect
-          $load connect $port_net
-        }
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $buffered_net
-    }
-    foreach iterm [$port_net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        error "Stream port [$bterm getName] drives [[$iterm getInst] getName], not a partition pin"
-      }
-    }
-    $port_net setDoNotTouch 1
-  }
-}
-
 # buffer_ports passes over inputs under case analysis, and scan_en switches in shift mode
 insert_buffer -buffer_cell $port_buffer -net [get_nets scan_en] -buffer_name scan_en_port_buffer
 

@@ -134,9 +134,11 @@ if {$level eq "rte_channel"} {
 }
 
 if {$level eq "rte_core"} {
+  # The scene stands east of the port buffers' strip, two halos wide
   set scene [$block findInst u_scene]
   set scene_box [$scene getBBox]
-  if {[$scene getOrient] ne "R0" || [$scene_box xMin] - [$core xMin] > $corner_tolerance || [$core yMax] - [$scene_box yMax] > $corner_tolerance} {
+  set west_strip [expr {round(2 * $macro_halo * $dbu)}]
+  if {[$scene getOrient] ne "R0" || abs([$scene_box xMin] - [$core xMin] - $west_strip) > $corner_tolerance || [$core yMax] - [$scene_box yMax] > $corner_tolerance} {
     fail "u_scene is not in R0 in the west column"
   }
   set previous ""

@@ -81,7 +81,7 @@ if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
 # ----------------------------------------------------------------------------
 
 set report $out.rpt
-report_parasitic_annotation > $report
+report_parasitic_annotation -report_unannotated > $report
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
