@@ -114,11 +114,18 @@ if {$level eq "rte_core"} {
     set_false_path -hold -from [all_registers -clock $from] -to [get_clocks $to]
   }
 }
-repair_design -slew_margin 20
+
+# The functional input delay would hold the scan enable to one core period,
+# which leaves its hold repair no room. It switches only in shift mode, where
+# the period is 10 ns, so its setup is left out while its tree is repaired.
+# The second round repairs only what breaks the cells' slew limit.
+set_false_path -setup -from [get_ports scan_en]
+repair_design -slew_margin [expr {$input eq "drt" ? 20 : 0}]
 foreach cell $hold_cells {
   unset_dont_use [get_lib_cells $cell]
 }
 repair_timing -hold -hold_margin 5
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 # At the top, flat timing reads hold on the partitions' outputs several ps
