@@ -19,8 +19,8 @@ source $platform_dir/setRC.tcl
 read_spef $build_dir/$stage.spef
 set_propagated_clock [all_clocks]
 
-# One line a driving cell: its instance, its master and the worst slew in ps
-# at the clock pins that it drives
+# One line a driving cell: its instance, its master, the worst slew in ps at
+# the clock pins that it drives, their count and the pins themselves
 set pins [all_registers -clock_pins]
 if {[llength $pins] == 0} {
   error "clock_slew: no register clock pins found"
@@ -41,11 +41,12 @@ foreach pin $pins {
     set master($inst) [get_property [get_cells -of_objects $driver] ref_name]
   }
   incr count($inst)
+  lappend slow($inst) [get_full_name $pin]
 }
 
 set out [open $build_dir/clock_slew_$stage.txt w]
 puts $out "# Clock pins over $clock_slew_target_ps ps at TT, by driving cell; written by flow/clock_slew.tcl"
 foreach inst [lsort [array names worst]] {
-  puts $out [format "%s %s %.1f %d" $inst $master($inst) $worst($inst) $count($inst)]
+  puts $out [format "%s %s %.1f %d %s" $inst $master($inst) $worst($inst) $count($inst) $slow($inst)]
 }
 close $out

@@ -62,7 +62,9 @@ set cell_count [llength [$block getInsts]]
 global_route -start_incremental
 
 # Clock pins over the slew target at TT: the cell that drives them takes the
-# next drive strength of its kind, before any timing repair
+# next drive strength of its kind, before any timing repair. Where it has
+# none, the slow pins get a buffer of their own beside them, because the
+# wire to them is too long for any driver.
 proc next_drive {master} {
   global clock_buffers
   set index [lsearch -exact $clock_buffers $master]
@@ -83,21 +85,37 @@ set handle [open $build_dir/clock_slew_$input.txt]
 set lines [split [read $handle] "\n"]
 close $handle
 set upsized 0
+set split 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach line $lines {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  lassign $line name master slew count
+  set pins [lassign $line name master slew count]
+  if {![info exists db_inst($name)]} {
+    error "ECO: clock driver $name not found"
+  }
   set bigger [next_drive $master]
-  if {$bigger eq "" || ![info exists db_inst($name)]} {
-    puts "ECO: clock slew $slew ps behind $name ($master) has no larger cell to take"
+  if {$bigger ne ""} {
+    $db_inst($name) swapMaster [[ord::get_db] findMaster $bigger]
+    puts "ECO: $name $master -> $bigger for $slew ps at $count clock pins"
+    incr upsized
     continue
   }
-  $db_inst($name) swapMaster [[ord::get_db] findMaster $bigger]
-  puts "ECO: $name $master -> $bigger for $slew ps at $count clock pins"
-  incr upsized
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set location [$db_inst([file dirname $pin]) getLocation]
+    set x [expr {$x + [lindex $location 0] / double($dbu) / [llength $pins]}]
+    set y [expr {$y + [lindex $location 1] / double($dbu) / [llength $pins]}]
+  }
+  set net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+  insert_buffer -buffer_cell [lindex $clock_buffers 1] -net $net -load_pins [get_pins $pins] \
+    -location [list $x $y] -buffer_name clock_slew_$split -net_name clock_slew_$split
+  puts [format "ECO: %s (%s) at %.1f ps: %d clock pins moved to a buffer at (%.1f, %.1f)" $name $master $slew $count $x $y]
+  incr split
 }
-puts "ECO: clock drivers upsized: $upsized"
+puts "ECO: clock drivers upsized: $upsized, clock pins split off: $split"
 
 # The scan enable is constant in the functional SDC, so its tree is repaired
 # here with the case analysis lifted: slew with a margin below the cells'
