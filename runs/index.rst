@@ -26,4 +26,5 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 8      2026-12-20  rte_core     GDS, sign-off   -5.4       -5.4      -5.8      0         0      4,731 own   ``top_routed.rst``
 9      2026-12-20  rte_channel  GDS, sign-off   +25.1      0         +5.4      0         0      31,545      ``partitions_eco.rst``
 9      2026-12-20  rte_scene    GDS, sign-off   +8.6       0         -35.8     0         0      18,384      ``partitions_eco.rst``
+10     2026-12-20  rte_core     GDS, sign-off   -8.8       -8.8      +8.4      0         0      5,119 own   ``top_buffered.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================

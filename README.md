@@ -9,33 +9,33 @@ levels: the top `rte_core`, one scene partition `rte_scene` and four channel par
 
 ![Routed top level with the scene partition and four channel partitions, top cells coloured by unit](runs/rte_core_final.png)
 
-The picture shows the routed top level of run 8 in `runs/index.rst`, with the partitions as
+The picture shows the routed top level of run 10 in `runs/index.rst`, with the partitions as
 blocks. The partitions' own pictures are `runs/rte_scene_final.png` and `runs/rte_channel_final.png`.
 
-**The design is not signed off.** The channel partition passes sign-off (run 7). The scene
+**The design is not signed off.** The channel partition passes sign-off (run 9). The scene
 partition and the top have open items, listed in `signoff/pending` and below.
 
 ## Targets and results
 
 The targets of the specification are listed below with the measured results. Figures marked RTL
 come from the testbench on the RTL (`+test=workload`). The others come from the whole sign-off
-runs of run 7 (partitions) and run 8 (top), on extracted parasitics, except the placed cell
+runs of run 9 (partitions) and run 10 (top), on extracted parasitics, except the placed cell
 counts and utilizations, which the flow reports. The runs are listed in `runs/index.rst`.
 
 | Target                               | Specification                         | Measured (routed, extracted)                                       |
 |--------------------------------------|---------------------------------------|--------------------------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +28.0 ps, scene -1.9 ps, top -5.4 ps                       |
-| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +4.9 ps; scene -36.6 ps and top -103.8 ps, both in shift on the scan enable; top -5.8 ps at FF in func |
+| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +25.1 ps, scene +8.6 ps, top -8.8 ps                       |
+| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +5.4 ps, top +8.4 ps; scene -35.8 ps in shift on the scan enable (+0.7 ps in func) |
 | APB clock                            | 10 ns, asynchronous                   | setup met in both modes at every level                             |
 | Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                          |
 | Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                           |
 | Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                            |
-| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in func at every level; top port skew 76.4 ps against 47.05 ps |
-| Placed cells                         | about 121,000                         | 133,062 placed, 149,211 after trees, repair and ECO                |
-| Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 58.3% final; scene 57.7% placed, 62.0% final |
+| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in func at every level; top port skew 64.3 ps against 47.05 ps |
+| Placed cells                         | about 121,000                         | 133,123 placed, 149,683 after trees, repair and ECO                |
+| Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 58.3% final; scene 57.7% placed, 62.1% final |
 | SLVT share at each level             | at most 32% (25% planned)             | channel 1.8%, scene 4.5%, top 0.3%                                 |
 | Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.28%, scene 0.49%, top 0.97% (power 79.2 mW at TT on the workload)                            |
-| Outline                              | rectangle about 1.5:1, channels 10 um | 185.65 x 287.55 um, 1.548:1, spine 9.72 um                         |
+| Outline                              | rectangle about 1.5:1, channels 10 um | 189.97 x 287.55 um, 1.514:1, spine 9.72 um                         |
 | DRC and LVS                          | clean                                 | channel and scene pass; top LVS passes, DRC passes (258 rules)               |
 
 ## Sign-off verdicts
@@ -44,8 +44,8 @@ Each level's verdict from its last whole `signoff run` is given below.
 
 | Level         | Verdict            | Open items                                                        | Run   |
 |---------------|--------------------|-------------------------------------------------------------------|-------|
-| `rte_channel` | SIGNOFF PASS       | none (27 checks pass)                                             | run 7 |
-| `rte_scene`   | SIGNOFF OPEN       | slack, clocks (25 checks pass)                                    | run 7 |
+| `rte_channel` | SIGNOFF PASS       | none (28 checks pass)                                             | run 9 |
+| `rte_scene`   | SIGNOFF OPEN       | slack, clocks (26 checks pass)                                    | run 9 |
 | `rte_core`    | SIGNOFF OPEN       | slack, electrical, clocks, levels (25 checks pass)                | run 8 |
 
 The project's own checks on the final netlists and databases: scan shift through every chain
@@ -61,8 +61,8 @@ The RTL is frozen at commit `6e3f7c6` (the rising-edge trigger and the staged AP
 its last changes, each from a case of the design review). Later RTL changes need a reason from a
 report, a review or a failing test, and CI runs coverage from this point on. The die outline that
 the utilization targets give is derived in *Malton-RTE Echo-Synthesis Core: Block Specification*,
-section 12.3: 185.65 x 287.55 um (1.548:1), with the channel outline taken from the final
-revision at 56%.
+section 12.3: 189.97 x 287.55 um (1.514:1), with the channel outline taken from the final
+revision at 56% and a 4.32 um strip for the stream inputs' port buffers west of the scene.
 
 ## Status
 
@@ -74,13 +74,16 @@ placed or routed.
 
 Open:
 
-- The scene has no ECO stage yet: its ECO route stopped on DRT-1231, whose cause (a wire split
-  on a router worker edge inside the pin it feeds) and fix are in the record of run 7.
-  Its setup (-1.9 ps), shift hold on the scan enable and clock slew on three pins stay open.
-- The top misses by a few picoseconds after its one ECO round, its scan enable misses hold in
-  shift mode, its output alignment registers are clocked 76 ps after the mean of the
-  port registers, and its stream inputs have no port buffer because no row lies between the west
-  pins and the scene (record of run 8).
+- The scene misses shift-mode hold on its scan enable by 35.8 ps. The ECO's hold repair on the
+  functional SDC left the worst endpoint where it was; with the enable's setup left out for that
+  step it met the endpoint in a trial, and this is in the ECO now but not yet routed on the
+  scene. Its clock slew is 66.0 ps at TT on two pins of a leaf that also carries an SRAM clock
+  pin 58 um away (record of run 9).
+- The top misses setup by 8.8 ps on the response path, which also breaks the slew limit on 46
+  pins, and its output alignment registers lie up to 64 ps before the mean clock arrival. The
+  channels give their configuration responses on their east edges, so the response path runs
+  from the east strip through the spine to the APB region, and the top's own tree spreads its
+  registers over 179 ps (record of run 10).
 - The final revision passes its bench at every level but has not been placed or routed.
 - The mutant survivors change nothing at the ports that the bench can see: a steering clock-gate
   enable whose stale value only meets an amplitude of 0, and a prefetch-scan restart that only
