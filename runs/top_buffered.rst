@@ -71,8 +71,18 @@ alignment registers lie up to 64 ps before the mean. Moving the channels' respon
 path in the spine beside the APB region. The port registers need a tree balanced to the mean,
 which the tree builder does not do for registers spread over the whole die.
 
+The whole ``signoff run signoff/rte_core.toml`` then gave SIGNOFF FAIL with 25 checks passed,
+among them bench, coverage, mutants (100% and 90%), gatesim, equiv, crossings, routing, DRC (0
+violations), LVS, power (79.3 mW) and IR drop (1.49% against the top's 1.5%). It failed on
+slack, clocks and electrical as above, on levels (the scene is open) and on record, since the
+area and hold figures moved from run 8 and the run was not made with ``--record``.
+
+Flat timing of the top with the five partitions (``make checks``) gave -8.8 ps of setup at SS
+and -3.9 ps of hold at FF in func, -11.0 ps of hold at FF in shift, and two drivers without
+parasitics, the unloaded ports ``apb_paddr[0]`` and ``apb_paddr[1]``.
+
 4 Not Checked
 =============
 
-The whole sign-off run on this database had not finished when this record was written. The
-flat timing of the top with all five partitions was not compared with this run.
+The figures of this run are not yet recorded in ``runs/signoff.csv``. The target check of
+``make checks`` had not finished when this record was written.

@@ -34,9 +34,9 @@ counts and utilizations, which the flow reports. The runs are listed in `runs/in
 | Placed cells                         | about 121,000                         | 133,123 placed, 149,683 after trees, repair and ECO                |
 | Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 58.3% final; scene 57.7% placed, 62.1% final |
 | SLVT share at each level             | at most 32% (25% planned)             | channel 1.8%, scene 4.5%, top 0.3%                                 |
-| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.28%, scene 0.49%, top 0.97% (power 79.2 mW at TT on the workload)                            |
+| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.28%, scene 0.49%, top 1.49% (power 79.3 mW at TT on the workload)                            |
 | Outline                              | rectangle about 1.5:1, channels 10 um | 189.97 x 287.55 um, 1.514:1, spine 9.72 um                         |
-| DRC and LVS                          | clean                                 | channel and scene pass; top LVS passes, DRC passes (258 rules)               |
+| DRC and LVS                          | clean                                 | pass at every level                                                |
 
 ## Sign-off verdicts
 
@@ -46,14 +46,17 @@ Each level's verdict from its last whole `signoff run` is given below.
 |---------------|--------------------|-------------------------------------------------------------------|-------|
 | `rte_channel` | SIGNOFF PASS       | none (28 checks pass)                                             | run 9 |
 | `rte_scene`   | SIGNOFF OPEN       | slack, clocks (26 checks pass)                                    | run 9 |
-| `rte_core`    | SIGNOFF OPEN       | slack, electrical, clocks, levels (25 checks pass)                | run 8 |
+| `rte_core`    | SIGNOFF FAIL       | slack, electrical, clocks, levels, record (25 checks pass)        | run 10 |
 
-The project's own checks on the final netlists and databases: scan shift through every chain
-passes at every level, the four-state reset simulation passes on RTL, synthesized and final
-netlists of every level, and the utilization, Vt, outline, channel, layer, orientation and pin
-checks pass. Flat timing of the top with all five partitions (both netlists and each level's
-SPEF) fails: -5.4 ps of setup at SS and -12.4 ps of hold at FF in func, -104.2 ps of shift-mode
-hold on the scan enable, which sign-off also shows, and two nets left without parasitics.
+The top's run failed only on `record`, because its figures moved from run 8 (the west strip,
+the repaired hold) and the run was not made with `--record`; the other failures are open items.
+The project's own checks on the final netlists and databases of runs 9 and 10: scan shift
+through every chain passes at every level, and the four-state reset simulation passes on RTL,
+synthesized and final netlists of every level. Flat timing of the top with all five partitions
+(both netlists and each level's SPEF) fails: -8.8 ps of setup at SS and -3.9 ps of hold at FF in
+func, -11.0 ps of hold at FF in shift, and two drivers without parasitics (the unloaded ports
+`apb_paddr[0]` and `apb_paddr[1]`, which the script counts although they drive nothing). The
+target check did not finish before this was written.
 
 ## RTL freeze
 
