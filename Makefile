@@ -47,7 +47,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	  $(YOSYS) -l $(BUILD)/$(1)/synth.log -c flow/synth.tcl
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(2) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/synth.v $(2) flow/floorplan.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+	@$(STAMP) $$@ $(BUILD)/$(1)/synth.v $(2) flow/floorplan.tcl flow/pins.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/floorplan.log; false)
@@ -139,7 +139,7 @@ PLACED_VIEWS   := $(foreach level,$(PARTITIONS),$(BUILD)/placed/$(level)/$(level
 
 $(eval $(call level_rules,rte_channel,,,))
 $(eval $(call level_rules,rte_scene,,,))
-$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS),$(PARTITION_GDS),flow/balance.tcl))
+$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS),$(PARTITION_GDS),flow/balance.tcl flow/port_balance.tcl))
 
 # One corner a session, or every model gets the slow clock-to-output
 define abstract_rules
@@ -202,7 +202,7 @@ check-floorplan-bad: place-rte_channel
 	LEVEL=rte_channel DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD)/rte_channel/check_floorplan_bad.log 2>&1 || true
 	grep -q "FAIL  pattern SRAM is MX" $(BUILD)/rte_channel/check_floorplan_bad.log
-	grep -q "FAIL  port cfg_ack is on the west edge" $(BUILD)/rte_channel/check_floorplan_bad.log
+	grep -q "FAIL  port rx0_tvalid is on the west edge" $(BUILD)/rte_channel/check_floorplan_bad.log
 	grep -q "FAIL  chain 3 " $(BUILD)/rte_channel/check_floorplan_bad.log
 	grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/rte_channel/check_floorplan_bad.log
 	@echo "check_floorplan.tcl fails the damaged channel as expected"

@@ -570,9 +570,11 @@ east strip (top)           between the channel column and the     output alignme
 =========================  =====================================  =====================================
 
 The channels between partitions are at most 10 um wide and carry only top routing, repeaters
-and the repeater registers. Every channel partition has its inputs on its west side and its
+and the repeater registers. Every channel partition has its inputs and its configuration
+responses (``cfg_ack``, ``cfg_error``, ``cfg_rdata``) on its west side and its streams and scan
 outputs on its east side, so the four copies share one pin placement and one set of port
-budgets. The scene partition has its I/Q and trigger pins on its west edge north of the SRAM
+budgets, and the configuration responses run down the spine to the APB region rather than
+through the east strip. The scene partition has its I/Q and trigger pins on its west edge north of the SRAM
 column, its clock, configuration, reset and scan pins on its south edge facing the APB region,
 and its bus outputs on its east edge facing the spine. The top pins are placed by edge as
 follows: the I/Q stream, trigger, ``core_clk`` and ``core_rst_n`` on the west edge, the eight

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/pins.tcl
 
 read_physical_views
 read_timing_views

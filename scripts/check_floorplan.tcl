@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/pins.tcl
 
 read_db $build_dir/place.odb
 if {[info exists ::env(DAMAGE)]} {

@@ -107,6 +107,7 @@ check-targets: $(foreach level,$(CHECK_LEVELS),$(call check_db,$(level)))
 # ----------------------------------------------------------------------------
 
 # Every script must fail its bad input with the failure planted in it
+checks-bad: $(if $(filter final,$(CHECK_STAGE)),checks-bad-annotation)
 checks-bad: $(call check_db,rte_channel) $(foreach level,$(CHECK_LEVELS),$(call check_spef,$(level)) $(call flat_netlist,$(level)))
 	@mkdir -p $(CHECKS)/bad
 	if python3 scripts/scan_shift.py --level rte_channel $(call check_netlists,rte_channel) \
@@ -136,3 +137,17 @@ checks-bad: $(call check_db,rte_channel) $(foreach level,$(CHECK_LEVELS),$(call 
 	grep -q "FAIL  Channel between partitions, u_channel1 to u_scene" $(CHECKS)/bad/targets.log
 	grep -q "FAIL  Orientation, rte_channel u_pattern" $(CHECKS)/bad/targets.log
 	@echo "every check fails its bad input"
+
+# Extracted parasitics only: a loaded net without them must fail the flat
+# timing check (estimated parasitics cover every net)
+.PHONY: checks-bad-annotation
+checks-bad-annotation: $(foreach level,$(CHECK_LEVELS),$(call check_spef,$(level)) $(call flat_netlist,$(level)))
+	@mkdir -p $(CHECKS)/bad
+	if python3 scripts/flat_timing.py $(flat_options) --mode func --corner FF --out $(CHECKS)/bad/flat_unannotated \
+	  --damage tests/cases/flat_timing_unannotated.tcl \
+	  --top-netlist $(call flat_netlist,rte_core) --top-spef $(call check_spef,rte_core) \
+	  --scene-netlist $(call flat_netlist,rte_scene) --scene-spef $(call check_spef,rte_scene) \
+	  --channel-netlist $(call flat_netlist,rte_channel) --channel-spef $(call check_spef,rte_channel) \
+	  > $(CHECKS)/bad/flat_unannotated.log 2>&1; then \
+	  echo "flat_timing.py passed a net without parasitics"; exit 1; fi
+	grep -q "FAIL  func FF: 2 nets without parasitics" $(CHECKS)/bad/flat_unannotated.log

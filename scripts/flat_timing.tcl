@@ -115,15 +115,59 @@ proc tns_of {side} {
   return [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
 
-# Drivers without parasitics, as report_parasitic_annotation counts them
+# Drivers without parasitics that drive a load. report_parasitic_annotation
+# also lists drivers whose net has no load, such as an input port that the
+# design leaves unread; those carry no timing and are listed, not counted.
+proc load_count {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    give_up "unannotated driver $name is neither a pin nor a port"
+  }
+  set count 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other ne $pin && [$other is_load]} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
 proc unannotated_drivers {} {
+  global report
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   set count 0
-  foreach {-> number} [regexp -all -inline {Found (\d+) unannotated drivers} $text] {
-    incr count $number
+  set unloaded {}
+  set listing 0
+  set found 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> number]} {
+      set listing 1
+      incr found $number
+      continue
+    }
+    # A partially annotated driver lists its unannotated loads below it,
+    # indented one more space
+    if {!$listing || [string trim $line] eq "" || [string match "  *" $line]} {
+      continue
+    }
+    set name [string trim $line]
+    if {[load_count $name]} {
+      incr count
+    } else {
+      lappend unloaded $name
+    }
   }
+  if {$found != $count + [llength $unloaded]} {
+    give_up "report_parasitic_annotation listed $found drivers, $count loaded and [llength $unloaded] unloaded were parsed"
+  }
+  set handle [open $report a]
+  puts $handle "\nUnannotated drivers without a load (not counted): [expr {[llength $unloaded] ? [join $unloaded] : {none}}]"
+  close $handle
   return $count
 }
 

@@ -11,6 +11,6 @@ foreach inst [$block getInsts] {
     $inst setOrient MX
   }
 }
-place_pin -pin_name cfg_ack -layer M4 -location {0 10} -pin_size {0.048 0.048} -force_to_die_boundary
+place_pin -pin_name rx0_tvalid -layer M4 -location {0 10} -pin_size {0.048 0.048} -force_to_die_boundary
 [[$block findBTerm scan_out\[3\]] getNet] setDoNotTouch false
 [$block findBTerm scan_out\[3\]] disconnect

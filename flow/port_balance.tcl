@@ -1,0 +1,282 @@
+# ============================================================================
+# port_balance.tcl
+# The top's port registers to the mean clock arrival of its registers
+# ============================================================================
+
+# Sign-off holds every register on a port path within 5% of the period
+# (47.05 ps) of the mean clock arrival at the top's registers, at every
+# corner. The tree builder spreads the top's registers over about 180 ps:
+# the output alignment registers in the east strip come early and the reset
+# synchronizers late. Early port registers get a clock buffer of their own
+# and then step buffers ahead of it, so that the other registers of their
+# leaf stay where they are; a late port register moves to the net that feeds
+# its leaf driver, one buffer up the tree. Sourced by balance.tcl, with the
+# clock tree built and the SDC read.
+
+set port_tolerance_ps 15.0
+set port_step_buffer  BUFx4_ASAP7_75t_L
+if {![info exists port_rounds]} { set port_rounds 16 }
+
+# Names of the core_clk registers that start or end a path at a data port.
+# The scan enable and test mode are held constant in every mode but shift,
+# and the clocks carry no data. Found once: the edits below move no register.
+proc port_registers {registers} {
+  global port_register_names
+  if {![info exists port_register_names]} {
+    set skip {core_clk apb_pclk scan_en test_mode}
+    set port_register_names {}
+    global block
+    foreach bterm [$block getBTerms] {
+      # Supply ports have no timing graph to trace
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND} || $name in $skip} {
+        continue
+      }
+      set port [get_ports $name]
+      if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+      } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+      }
+      foreach pin $pins {
+        # Ports among them have no cell
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+          continue
+        }
+        set inst [[sta::sta_to_db_inst $cell] getName]
+        if {[dict exists $registers $inst]} {
+          dict set port_register_names $inst 1
+        }
+      }
+    }
+    if {![dict size $port_register_names]} {
+      error "No port register found"
+    }
+  }
+  set found {}
+  foreach inst [dict keys $port_register_names] {
+    dict set found $inst [dict get $registers $inst]
+  }
+  return $found
+}
+
+# The means and {register {corner deviation_ps}} for the port registers
+proc port_deviations {} {
+  global block
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sums {}
+  set registers {}
+  dict for {pin corners} $latencies {
+    dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] $corners
+    dict for {corner time} $corners {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+  }
+  set count [dict size $latencies]
+  set means [dict map {corner sum} $sums {expr {$sum / $count * 1e12}}]
+  set deviations {}
+  dict for {inst corners} [port_registers $registers] {
+    dict set deviations $inst [dict map {corner time} $corners {expr {$time * 1e12 - [dict get $means $corner]}}]
+  }
+
+  return [list $means $deviations]
+}
+
+# Leaf driver of a register's clock pin and the pin that feeds that driver
+proc leaf_driver {inst_name} {
+  global block
+  set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      foreach name {A CLK} {
+        set input [$driver findITerm $name]
+        if {$input ne "NULL" && $input ne ""} {
+          return [list $driver $input $net]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# Where a clock net's buffers begin: the first driver up the tree that is no
+# buffer (a clock gate), or the port. A register may only move to a leaf with
+# the same origin, or it would change its gating.
+proc clock_origin {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "Clock net [$net getName] has no origin within 64 buffers"
+}
+
+# A new clock buffer between a net and some of its loads. Register names
+# keep the netlist's escapes in the database, so this is done there.
+proc clock_buffer_before {master_name parent_net iterms x y name} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net  [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $parent_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Early port registers of a tree leaf get a group buffer of their own, which
+# drives only them; a group that is still early gets a step buffer ahead of
+# its group buffer, unless that would make its latest register late. A late
+# port register gets a group buffer of its own, fed from the net up its tree
+# that brings it nearest the mean.
+set port_group_buffer [lindex $clock_buffers 1]
+# Delay of a group buffer with a few loads, by corner, from the tree step
+set port_group_delay_ps {SS 28.0 TT 20.0 FF 16.0}
+set port_lifted {}
+set port_added 0
+set port_moved 0
+for {set round 0} {$round <= $port_rounds} {incr round} {
+  lassign [port_deviations] means deviations
+  set early_nets {}
+  set late_registers {}
+  set worst_early 0.0
+  set worst_late  0.0
+  set earliest -
+  set latest_register -
+  dict for {inst corners} $deviations {
+    set low  [tcl::mathfunc::min {*}[dict values $corners]]
+    set high [tcl::mathfunc::max {*}[dict values $corners]]
+    if {$low < $worst_early} {
+      set worst_early $low
+      set earliest $inst
+    }
+    if {$high > $worst_late} {
+      set worst_late $high
+      set latest_register $inst
+    }
+    set net [[[$block findInst $inst] findITerm CLK] getNet]
+    if {$low < -$port_tolerance_ps} {
+      dict lappend early_nets [$net getName] [list $inst $low $high]
+    } elseif {$high > $port_tolerance_ps} {
+      lappend late_registers $inst
+    }
+  }
+  puts [format "Port balance round %d: %d port registers, %+.1f (%s) to %+.1f (%s) ps from the mean (%s)" \
+    $round [dict size $deviations] $worst_early $earliest $worst_late $latest_register \
+    [join [dict values [dict map {corner mean} $means {format "%s %.1f" $corner $mean}]] ", "]]
+  if {$round == $port_rounds} {
+    break
+  }
+
+  set edits 0
+  dict for {net_name entries} $early_nets {
+    lassign [leaf_driver [lindex $entries 0 0]] driver input net
+    if {[string match clock_port_group_* [$driver getName]]} {
+      # The whole group moves: step only while its latest register stays
+      # well inside the tolerance
+      set latest -1e9
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $deviations $name]} {
+          set latest [expr {max($latest, [tcl::mathfunc::max {*}[dict values [dict get $deviations $name]]])}]
+        }
+      }
+      if {$latest > $port_tolerance_ps / 3.0} {
+        continue
+      }
+      lassign [pin_centre $input] x y
+      clock_buffer_before $port_step_buffer [$input getNet] [list $input] $x $y clock_port_step_$port_added
+    } else {
+      set iterms {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $entries {
+        set iterm [[$block findInst [lindex $entry 0]] findITerm CLK]
+        lappend iterms $iterm
+        lassign [pin_centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $iterms]
+      clock_buffer_before $port_group_buffer $net $iterms [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+        clock_port_group_$port_added
+    }
+    incr port_added
+    incr edits
+  }
+
+  # A late register is lifted once: the buffer up its tree whose input,
+  # with a group buffer's delay added, comes nearest the mean feeds a group
+  # buffer of its own beside the register
+  foreach inst $late_registers {
+    if {[dict exists $port_lifted $inst]} {
+      continue
+    }
+    set clock_pin [[$block findInst $inst] findITerm CLK]
+    lassign [pin_centre $clock_pin] x y
+    lassign [leaf_driver $inst] driver input
+    set target ""
+    set best 1e9
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$driver getName]/A] vertices] 0] rise]
+      set predicted [dict map {corner time} [dict get $arrival core_clk] {
+        expr {$time * 1e12 + [dict get $port_group_delay_ps $corner] - [dict get $means $corner]}
+      }]
+      set score [tcl::mathfunc::max {*}[lmap value [dict values $predicted] {expr {abs($value)}}]]
+      if {$score < $best} {
+        set best $score
+        set target [$input getNet]
+      }
+      lassign [list "" ""] next_driver next_input
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set next_driver [$iterm getInst]
+          set next_input  [$next_driver findITerm A]
+        }
+      }
+      lassign [list $next_driver $next_input] driver input
+    }
+    set now [tcl::mathfunc::max {*}[dict values [dict get $deviations $inst]]]
+    if {$target eq "" || $best >= $now - 5.0} {
+      puts "Port balance: $inst is late and no buffer up its tree brings it nearer the mean"
+      continue
+    }
+    clock_buffer_before $port_group_buffer $target [list $clock_pin] $x $y clock_port_group_$port_added
+    dict set port_lifted $inst 1
+    incr port_added
+    incr port_moved
+    incr edits
+  }
+  if {!$edits} {
+    break
+  }
+}
+
+set handle [open $build_dir/cts_port_balance.txt w]
+puts $handle "# Generated by flow/port_balance.tcl"
+puts $handle [format "%-48s %s" register "deviation from the mean (ps) by corner"]
+dict for {inst corners} $deviations {
+  puts $handle [format "%-48s %s" $inst [join [dict values [dict map {corner value} $corners {format "%s %+.1f" $corner $value}]] "  "]]
+}
+puts $handle "buffers added: $port_added, registers moved up: $port_moved"
+close $handle
