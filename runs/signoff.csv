@@ -2,18 +2,18 @@ name,figure,value
 rte_channel-base,bench_latency_cycles,36
 rte_channel-base,bench_latency_spread_cycles,0
 rte_channel-base,bench_samples_per_cycle,1
-rte_channel-base,cell_area_um2,4453.17
+rte_channel-base,cell_area_um2,4421.39
 rte_channel-base,core_area_um2,8330.9
 rte_channel-base,die_area_um2,8748.93
 rte_channel-base,excepted_endpoints,0
 rte_channel-base,exceptions,1
-rte_channel-base,hold_slack_ns,0.005421
+rte_channel-base,hold_slack_ns,0.007264
 rte_channel-base,period_ns,0.941
-rte_channel-base,power_mw,13.2191
-rte_channel-base,setup_slack_ns,0.025097
+rte_channel-base,power_mw,13.1552
+rte_channel-base,setup_slack_ns,0.022446
 rte_channel-base,synth_cells,28671
 rte_channel-base,timed_endpoints,18522
-rte_channel-base,wire_length_um,132014
+rte_channel-base,wire_length_um,128771
 rte_core-base,bench_latency_cycles,36
 rte_core-base,bench_latency_spread_cycles,0
 rte_core-base,bench_samples_per_cycle,1
@@ -33,15 +33,15 @@ rte_core-base,wire_length_um,107022
 rte_scene-base,bench_latency_cycles,36
 rte_scene-base,bench_latency_spread_cycles,0
 rte_scene-base,bench_samples_per_cycle,1
-rte_scene-base,cell_area_um2,2910.12
+rte_scene-base,cell_area_um2,2909.44
 rte_scene-base,core_area_um2,9305.01
 rte_scene-base,die_area_um2,9962.75
 rte_scene-base,excepted_endpoints,0
 rte_scene-base,exceptions,1
-rte_scene-base,hold_slack_ns,-0.035772
+rte_scene-base,hold_slack_ns,0.001077
 rte_scene-base,period_ns,0.941
-rte_scene-base,power_mw,23.3696
-rte_scene-base,setup_slack_ns,0.008553
+rte_scene-base,power_mw,23.3744
+rte_scene-base,setup_slack_ns,0.008584
 rte_scene-base,synth_cells,13117
 rte_scene-base,timed_endpoints,21548
-rte_scene-base,wire_length_um,144258
+rte_scene-base,wire_length_um,144313

@@ -12,29 +12,29 @@ levels: the top `rte_core`, one scene partition `rte_scene` and four channel par
 The picture shows the routed top level of run 10 in `runs/index.rst`, with the partitions as
 blocks. The partitions' own pictures are `runs/rte_scene_final.png` and `runs/rte_channel_final.png`.
 
-**The design is not signed off.** The channel partition passes sign-off (run 9). The scene
-partition and the top have open items, listed in `signoff/pending` and below.
+**The design is not signed off.** Both partitions pass sign-off (run 11). The top has open
+items, listed in `signoff/pending` and below.
 
 ## Targets and results
 
 The targets of the specification are listed below with the measured results. Figures marked RTL
 come from the testbench on the RTL (`+test=workload`). The others come from the whole sign-off
-runs of run 9 (partitions) and run 10 (top), on extracted parasitics, except the placed cell
+runs of run 11 (partitions) and run 10 (top), on extracted parasitics, except the placed cell
 counts and utilizations, which the flow reports. The runs are listed in `runs/index.rst`.
 
 | Target                               | Specification                         | Measured (routed, extracted)                                       |
 |--------------------------------------|---------------------------------------|--------------------------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +25.1 ps, scene +8.6 ps, top -8.8 ps                       |
-| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +5.4 ps, top +8.4 ps; scene -35.8 ps in shift on the scan enable (+0.7 ps in func) |
+| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +22.4 ps, scene +8.6 ps, top -8.8 ps                       |
+| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +7.3 ps, scene +1.1 ps, top +8.4 ps                        |
 | APB clock                            | 10 ns, asynchronous                   | setup met in both modes at every level                             |
 | Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                          |
 | Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                           |
 | Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                            |
 | Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in func at every level; top port skew 64.3 ps against 47.05 ps |
 | Placed cells                         | about 121,000                         | 133,123 placed, 149,683 after trees, repair and ECO                |
-| Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 58.3% final; scene 57.7% placed, 62.1% final |
+| Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 57.9% final; scene 57.7% placed, 62.1% final |
 | SLVT share at each level             | at most 32% (25% planned)             | channel 1.8%, scene 4.5%, top 0.3%                                 |
-| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.28%, scene 0.49%, top 1.49% (power 79.3 mW at TT on the workload)                            |
+| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.71%, scene 0.49%, top 1.49% (power 79.3 mW at TT on the workload) |
 | Outline                              | rectangle about 1.5:1, channels 10 um | 189.97 x 287.55 um, 1.514:1, spine 9.72 um                         |
 | DRC and LVS                          | clean                                 | pass at every level                                                |
 
@@ -44,8 +44,8 @@ Each level's verdict from its last whole `signoff run` is given below.
 
 | Level         | Verdict            | Open items                                                        | Run   |
 |---------------|--------------------|-------------------------------------------------------------------|-------|
-| `rte_channel` | SIGNOFF PASS       | none (28 checks pass)                                             | run 9 |
-| `rte_scene`   | SIGNOFF OPEN       | slack, clocks (26 checks pass)                                    | run 9 |
+| `rte_channel` | SIGNOFF PASS       | none (27 checks pass)                                             | run 11 |
+| `rte_scene`   | SIGNOFF PASS       | none (27 checks pass)                                             | run 11 |
 | `rte_core`    | SIGNOFF FAIL       | slack, electrical, clocks, levels, record (25 checks pass)        | run 10 |
 
 The top's run failed only on `record`, because its figures moved from run 8 (the west strip,
@@ -77,11 +77,6 @@ placed or routed.
 
 Open:
 
-- The scene misses shift-mode hold on its scan enable by 35.8 ps. The ECO's hold repair on the
-  functional SDC left the worst endpoint where it was; with the enable's setup left out for that
-  step it met the endpoint in a trial, and this is in the ECO now but not yet routed on the
-  scene. Its clock slew is 66.0 ps at TT on two pins of a leaf that also carries an SRAM clock
-  pin 58 um away (record of run 9).
 - The top misses setup by 8.8 ps on the response path, which also breaks the slew limit on 46
   pins, and its output alignment registers lie up to 64 ps before the mean clock arrival. The
   channels give their configuration responses on their east edges, so the response path runs
