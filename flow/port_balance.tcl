@@ -144,19 +144,73 @@ proc clock_buffer_before {master_name parent_net iterms x y name} {
   return $inst
 }
 
+proc worst_abs {corners} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values $corners] {expr {abs($value)}}]]
+}
+
+# Undo one buffer: its loads go back to the net they came from, and the
+# buffer and the net it drove are removed
+proc clock_buffer_undo {name old_net_name} {
+  global block
+  set buffer [$block findInst $name]
+  set driven [[$buffer findITerm Y] getNet]
+  set old_net [$block findNet $old_net_name]
+  foreach iterm [$driven getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $old_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $driven
+}
+
 # Early port registers of a tree leaf get a group buffer of their own, which
 # drives only them; a group that is still early gets a step buffer ahead of
 # its group buffer, unless that would make its latest register late. A late
 # port register gets a group buffer of its own, fed from the net up its tree
 # that brings it nearest the mean.
 set port_group_buffer [lindex $clock_buffers 1]
+set port_patch_um     20.0
+set port_reach_um     25.0
 # Delay of a group buffer with a few loads, by corner, from the tree step
 set port_group_delay_ps {SS 28.0 TT 20.0 FF 16.0}
 set port_lifted {}
+set port_frozen {}
+set port_edits  {}
 set port_added 0
 set port_moved 0
+set port_undone 0
 for {set round 0} {$round <= $port_rounds} {incr round} {
   lassign [port_deviations] means deviations
+
+  # Each edit of the last round stays only if none of its registers came
+  # out beyond the tolerance and further from the mean than before; those of
+  # an edit that is undone are left alone from then on
+  set undone 0
+  foreach edit $port_edits {
+    lassign $edit name old_net members
+    set worse 0
+    foreach inst $members {
+      set now [worst_abs [dict get $deviations $inst]]
+      if {$now > $port_tolerance_ps && $now > [worst_abs [dict get $previous $inst]] + 2.0} {
+        set worse 1
+      }
+    }
+    if {$worse} {
+      clock_buffer_undo $name $old_net
+      foreach inst $members {
+        dict set port_frozen $inst 1
+      }
+      incr undone
+    }
+  }
+  set port_edits {}
+  if {$undone} {
+    incr port_undone $undone
+    lassign [port_deviations] means deviations
+  }
+  set previous $deviations
   set early_nets {}
   set late_registers {}
   set worst_early 0.0
@@ -175,6 +229,9 @@ for {set round 0} {$round <= $port_rounds} {incr round} {
       set latest_register $inst
     }
     set net [[[$block findInst $inst] findITerm CLK] getNet]
+    if {[dict exists $port_frozen $inst]} {
+      continue
+    }
     if {$low < -$port_tolerance_ps} {
       dict lappend early_nets [$net getName] [list $inst $low $high]
     } elseif {$high > $port_tolerance_ps} {
@@ -184,6 +241,12 @@ for {set round 0} {$round <= $port_rounds} {incr round} {
   puts [format "Port balance round %d: %d port registers, %+.1f (%s) to %+.1f (%s) ps from the mean (%s)" \
     $round [dict size $deviations] $worst_early $earliest $worst_late $latest_register \
     [join [dict values [dict map {corner mean} $means {format "%s %.1f" $corner $mean}]] ", "]]
+  if {$latest_register ne "-"} {
+    set net [[[$block findInst $latest_register] findITerm CLK] getNet]
+    lassign [leaf_driver $latest_register] driver
+    puts [format "  latest on %s, driven by %s, %d pins" [$net getName] \
+      [expr {$driver eq "" ? "-" : [$driver getName]}] [llength [$net getITerms]]]
+  }
   if {$round == $port_rounds} {
     break
   }
@@ -195,39 +258,59 @@ for {set round 0} {$round <= $port_rounds} {incr round} {
       # The whole group moves: step only while its latest register stays
       # well inside the tolerance
       set latest -1e9
+      set members {}
       foreach iterm [$net getITerms] {
         set name [[$iterm getInst] getName]
         if {[dict exists $deviations $name]} {
           set latest [expr {max($latest, [tcl::mathfunc::max {*}[dict values [dict get $deviations $name]]])}]
+          lappend members $name
         }
       }
-      if {$latest > $port_tolerance_ps / 3.0} {
+      if {$latest > $port_tolerance_ps / 3.0 || [llength [lmap name $members {
+            expr {[dict exists $port_frozen $name] ? $name : [continue]}}]]} {
         continue
       }
       lassign [pin_centre $input] x y
+      set parent [[$input getNet] getName]
       clock_buffer_before $port_step_buffer [$input getNet] [list $input] $x $y clock_port_step_$port_added
+      lappend port_edits [list clock_port_step_$port_added $parent $members]
+      incr port_added
+      incr edits
     } else {
-      set iterms {}
-      set sum_x 0.0
-      set sum_y 0.0
+      # One group for each patch of the leaf, so that a group buffer's wires
+      # stay short
+      set patches {}
       foreach entry $entries {
         set iterm [[$block findInst [lindex $entry 0]] findITerm CLK]
-        lappend iterms $iterm
         lassign [pin_centre $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        set patch [expr {int($x / ($port_patch_um * $dbu))}],[expr {int($y / ($port_patch_um * $dbu))}]
+        dict lappend patches $patch [list $iterm $x $y]
       }
-      set count [llength $iterms]
-      clock_buffer_before $port_group_buffer $net $iterms [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
-        clock_port_group_$port_added
+      dict for {patch members} $patches {
+        set iterms {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+          lassign $member iterm x y
+          lappend iterms $iterm
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $iterms]
+        clock_buffer_before $port_group_buffer $net $iterms [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+          clock_port_group_$port_added
+        lappend port_edits [list clock_port_group_$port_added [$net getName] \
+          [lmap iterm $iterms {[$iterm getInst] getName}]]
+        incr port_added
+        incr edits
+      }
     }
-    incr port_added
-    incr edits
   }
 
-  # A late register is lifted once: the buffer up its tree whose input,
-  # with a group buffer's delay added, comes nearest the mean feeds a group
-  # buffer of its own beside the register
+  # A late register is lifted once: of the buffers up its tree that stand
+  # within reach of it, the one whose input, with a group buffer's delay
+  # added, comes nearest the mean shares that input with a group buffer of
+  # the register's own
   foreach inst $late_registers {
     if {[dict exists $port_lifted $inst]} {
       continue
@@ -238,6 +321,11 @@ for {set round 0} {$round <= $port_rounds} {incr round} {
     set target ""
     set best 1e9
     while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      # A net whose wires end far away would bring a long wire of its own
+      lassign [pin_centre $input] driver_x driver_y
+      if {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu) > $port_reach_um} {
+        break
+      }
       set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$driver getName]/A] vertices] 0] rise]
       set predicted [dict map {corner time} [dict get $arrival core_clk] {
         expr {$time * 1e12 + [dict get $port_group_delay_ps $corner] - [dict get $means $corner]}
@@ -261,7 +349,9 @@ for {set round 0} {$round <= $port_rounds} {incr round} {
       puts "Port balance: $inst is late and no buffer up its tree brings it nearer the mean"
       continue
     }
+    set old_net [[$clock_pin getNet] getName]
     clock_buffer_before $port_group_buffer $target [list $clock_pin] $x $y clock_port_group_$port_added
+    lappend port_edits [list clock_port_group_$port_added $old_net [list $inst]]
     dict set port_lifted $inst 1
     incr port_added
     incr port_moved
@@ -278,5 +368,5 @@ puts $handle [format "%-48s %s" register "deviation from the mean (ps) by corner
 dict for {inst corners} $deviations {
   puts $handle [format "%-48s %s" $inst [join [dict values [dict map {corner value} $corners {format "%s %+.1f" $corner $value}]] "  "]]
 }
-puts $handle "buffers added: $port_added, registers moved up: $port_moved"
+puts $handle "buffers added: $port_added, of them undone: $port_undone, registers lifted: $port_moved"
 close $handle
