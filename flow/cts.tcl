@@ -130,11 +130,23 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 
-# Hold cells are freed only for the hold pass
+# At the top the port registers are brought to the mean clock arrival now,
+# once repair and legal placement have moved the tree's buffers, and the
+# budgets are read again against the new mean
+if {$level eq "rte_core"} {
+  source flow/port_balance.tcl
+  detailed_placement
+  read_sdc constraints/${level}_func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# Hold cells are freed only for the hold pass. A top whose partitions and
+# registers sit far apart needs more than the default fifth of its cells.
 foreach cell $hold_cells {
   unset_dont_use [get_lib_cells $cell]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 foreach cell $hold_cells {
   set_dont_use [get_lib_cells $cell]
 }

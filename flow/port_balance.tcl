@@ -9,9 +9,10 @@
 # the output alignment registers in the east strip come early and the reset
 # synchronizers late. Early port registers get a clock buffer of their own
 # and then step buffers ahead of it, so that the other registers of their
-# leaf stay where they are; a late port register moves to the net that feeds
-# its leaf driver, one buffer up the tree. Sourced by balance.tcl, with the
-# clock tree built and the SDC read.
+# leaf stay where they are; a late port register gets a group buffer of its
+# own fed from higher up its tree. An edit that leaves a register further
+# out is undone. Sourced by cts.tcl at the top, with the clock tree built
+# and repaired and the SDC read.
 
 set port_tolerance_ps 15.0
 set port_step_buffer  BUFx4_ASAP7_75t_L
@@ -161,8 +162,10 @@ proc clock_buffer_undo {name old_net_name} {
       $iterm connect $old_net
     }
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $driven
+  # Through the timer, which drops the parasitics and graph of both; the
+  # database's own destroy leaves them behind
+  delete_instance $name
+  delete_net [$driven getName]
 }
 
 # Early port registers of a tree leaf get a group buffer of their own, which
