@@ -14,6 +14,16 @@
 # out is undone. Sourced by cts.tcl at the top, with the clock tree built
 # and repaired and the SDC read.
 
+# Left out for now: in run 12 the tree step stopped twice on a segmentation
+# fault in the timer at eight threads after these edits (once before and
+# once after the hold repair), though single runs of the same edits on a
+# saved tree at one and four threads did not. Set to 1 to try it.
+set port_balance_enabled 0
+if {!$port_balance_enabled} {
+  puts "Port balance: left out"
+  return
+}
+
 set port_tolerance_ps 15.0
 set port_step_buffer  BUFx4_ASAP7_75t_L
 if {![info exists port_rounds]} { set port_rounds 16 }
