@@ -102,7 +102,12 @@ $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(3) FORCE
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.stamp
 	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || (tail -20 $(BUILD)/$(1)/finish.log; false)
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(4)
+# The GDS too follows the content of its inputs, not their dates: a new
+# checkout or worktree must not stream a signed-off partition again
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def $(4) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/final.def flow/gds.py $(4)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
 	$$$$PYTHON_EXE flow/gds.py $(1) > $(BUILD)/$(1)/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/gds.log; false)
 
 # Pictures of the placed and the final layout
