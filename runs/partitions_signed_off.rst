@@ -7,7 +7,9 @@ Run 11: Partitions Signed Off, Channel Responses West
 
 Both partitions pass their whole sign-off run, made with ``--record``: ``signoff run
 signoff/rte_channel.toml`` and ``signoff run signoff/rte_scene.toml`` each gave SIGNOFF PASS
-with 27 checks passed (the rest not applicable). Their figures are in ``runs/signoff.csv``.
+with 27 checks passed (the rest not applicable). Their figures are in ``runs/signoff.csv``. Both
+runs were made again once a second checkout's make had streamed the two GDS files anew from the
+same databases (commit ``6d39737`` stops that); they passed again with the same figures.
 
 The channel was built again from synthesis at eight threads a stage with its configuration
 responses (``cfg_ack``, ``cfg_error``, ``cfg_rdata``) moved from its east edge to its west edge,

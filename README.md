@@ -9,7 +9,7 @@ levels: the top `rte_core`, one scene partition `rte_scene` and four channel par
 
 ![Routed top level with the scene partition and four channel partitions, top cells coloured by unit](runs/rte_core_final.png)
 
-The picture shows the routed top level of run 10 in `runs/index.rst`, with the partitions as
+The picture shows the routed top level of run 12 in `runs/index.rst`, with the partitions as
 blocks. The partitions' own pictures are `runs/rte_scene_final.png` and `runs/rte_channel_final.png`.
 
 **The design is not signed off.** Both partitions pass sign-off (run 11). The top has open
@@ -19,22 +19,22 @@ items, listed in `signoff/pending` and below.
 
 The targets of the specification are listed below with the measured results. Figures marked RTL
 come from the testbench on the RTL (`+test=workload`). The others come from the whole sign-off
-runs of run 11 (partitions) and run 10 (top), on extracted parasitics, except the placed cell
+runs of run 11 (partitions) and run 12 (top), on extracted parasitics, except the placed cell
 counts and utilizations, which the flow reports. The runs are listed in `runs/index.rst`.
 
 | Target                               | Specification                         | Measured (routed, extracted)                                       |
 |--------------------------------------|---------------------------------------|--------------------------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +22.4 ps, scene +8.6 ps, top -8.8 ps                       |
-| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +7.3 ps, scene +1.1 ps, top +8.4 ps                        |
+| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +22.4 ps, scene +8.6 ps, top +56.2 ps                      |
+| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +7.3 ps, scene +1.1 ps, top +0.8 ps                        |
 | APB clock                            | 10 ns, asynchronous                   | setup met in both modes at every level                             |
 | Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                          |
 | Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                           |
 | Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                            |
-| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in func at every level; top port skew 64.3 ps against 47.05 ps |
-| Placed cells                         | about 121,000                         | 133,123 placed, 149,683 after trees, repair and ECO                |
+| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in func at every level; top port skew 88.3 ps against 47.05 ps |
+| Placed cells                         | about 121,000                         | 132,792 placed, 150,353 after trees, repair and ECO                |
 | Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 57.9% final; scene 57.7% placed, 62.1% final |
-| SLVT share at each level             | at most 32% (25% planned)             | channel 1.8%, scene 4.5%, top 0.3%                                 |
-| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.71%, scene 0.49%, top 1.49% (power 79.3 mW at TT on the workload) |
+| SLVT share at each level             | at most 32% (25% planned)             | channel 1.6%, scene 4.5%, top 0.2%                                 |
+| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.71%, scene 0.49%, top 1.17% (79.3 mW at TT on the workload, top and partitions) |
 | Outline                              | rectangle about 1.5:1, channels 10 um | 189.97 x 287.55 um, 1.514:1, spine 9.72 um                         |
 | DRC and LVS                          | clean                                 | pass at every level                                                |
 
@@ -48,15 +48,22 @@ Each level's verdict from its last whole `signoff run` is given below.
 | `rte_scene`   | SIGNOFF PASS       | none (27 checks pass)                                             | run 11 |
 | `rte_core`    | SIGNOFF FAIL       | slack, electrical, clocks, levels, record (25 checks pass)        | run 10 |
 
-The top's run failed only on `record`, because its figures moved from run 8 (the west strip,
-the repaired hold) and the run was not made with `--record`; the other failures are open items.
-The project's own checks on the final netlists and databases of runs 9 and 10: scan shift
-through every chain passes at every level, and the four-state reset simulation passes on RTL,
-synthesized and final netlists of every level. Flat timing of the top with all five partitions
-(both netlists and each level's SPEF) fails: -8.8 ps of setup at SS and -3.9 ps of hold at FF in
-func, -11.0 ps of hold at FF in shift, and two drivers without parasitics (the unloaded ports
-`apb_paddr[0]` and `apb_paddr[1]`, which the script counts although they drive nothing). The
-target check did not finish before this was written.
+The top's open item is port skew: its output alignment registers lie up to 88.3 ps after the
+mean clock arrival at SS (47.05 ps allowed). Its response path, which failed setup and slew in
+run 10, now passes (+56.2 ps of setup at SS).
+
+The project's own checks on the final netlists and databases of runs 11 and 12: scan shift
+through every chain passes at every level; the four-state reset simulation passes on RTL,
+synthesized and final netlists of every level; the target check passes (utilization, SLVT share,
+outline, channels between partitions, layers, orientation, pin edges; insertion and skew are
+reported). Flat timing of the top with all five partitions (both netlists and each level's SPEF)
+fails on hold at the reset input only: -35.1 ps of removal at FF from `core_rst_n` to the reset
+synchronizer in func (-9.8 ps at TT) and -46.2 ps of hold at FF from `core_rst_n` to
+`u_reset.core_sync_q` in shift (-23.7 ps at TT). Setup passes (+5.6 ps at SS), every boundary
+path passes (worst hold +1.9 ps at FF), and every loaded driver has parasitics. The input delay
+counts from the register nearest the mean clock arrival; in the flat netlist the SDC's helper
+takes that mean over the partitions' registers too, while at the top it leaves the partitions
+out as macros; sign-off meets the same paths by +0.8 ps and +11.9 ps.
 
 ## RTL freeze
 
@@ -77,11 +84,14 @@ placed or routed.
 
 Open:
 
-- The top misses setup by 8.8 ps on the response path, which also breaks the slew limit on 46
-  pins, and its output alignment registers lie up to 64 ps before the mean clock arrival. The
-  channels give their configuration responses on their east edges, so the response path runs
-  from the east strip through the spine to the APB region, and the top's own tree spreads its
-  registers over 179 ps (record of run 10).
+- The top's port registers lie up to 88.3 ps from the mean clock arrival at SS (47.05 ps
+  allowed): its tree puts the east strip's leaves behind long wires from the root in the
+  south-west, and repair and legal placement move them after the tree step. The port balance
+  of `flow/port_balance.tcl` brought them to -15.4/+67.1 ps on placement estimates, but the tree
+  step then stopped on a segmentation fault of the timer at eight threads, so it is switched off
+  (record of run 12).
+- Flat timing fails on hold from the reset input `core_rst_n` at FF and TT (record of run 12 and
+  above).
 - The final revision passes its bench at every level but has not been placed or routed.
 - The mutant survivors change nothing at the ports that the bench can see: a steering clock-gate
   enable whose stale value only meets an amplitude of 0, and a prefetch-scan restart that only
