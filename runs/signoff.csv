@@ -25,7 +25,7 @@ rte_core-base,exceptions,11
 rte_core-base,hold_slack_ns,0.000771
 rte_core-base,max_delays_ns,0.941
 rte_core-base,period_ns,0.941
-rte_core-base,power_mw,3.27758
+rte_core-base,power_mw,79.2726
 rte_core-base,setup_slack_ns,0.056207
 rte_core-base,synth_cells,2066
 rte_core-base,timed_endpoints,6935

@@ -34,9 +34,12 @@ through long tree wires while the channels' stream outputs come from a short bra
 2 Sign-off
 ==========
 
-``signoff run signoff/rte_core.toml --record``: 27 checks pass, among them slack, electrical,
-power (3.28 mW of the top's own, 79.3 mW with the partitions' runs), IR drop (1.17%), DRC
-(0 violations), LVS, routing and crossings. Excerpts (ns)::
+``signoff run signoff/rte_core.toml --record`` gave SIGNOFF OPEN: 28 checks pass, among them
+slack, electrical, levels (both partitions' runs pass on the same GDS), power (79.3 mW, of it
+3.28 mW the top's own), IR drop (1.17%), DRC (0 violations), LVS, routing and crossings; clocks
+is open on port skew. A first whole run on the same database failed levels, since a second
+checkout's make had streamed the partitions' GDS anew after their runs; both partitions were
+run again and then the top. Excerpts (ns)::
 
     setup/func/SS          0.145340   chirp_trig to u_scene/chirp_trig
     output_setup/func/SS   0.056207   m_axis_rx2_tdata[4] to scan_out[3]
@@ -50,7 +53,7 @@ power (3.28 mW of the top's own, 79.3 mW with the partitions' runs), IR drop (1.
 
 The response path of run 10 (setup -8.8 ps, 46 slew misses) is gone: setup is +56.2 ps at SS.
 Open: port skew. The output alignment registers are now late by up to 88 ps at SS; in run 10
-they were early by up to 64 ps. The verdict of the run is given in ``README.md``.
+they were early by up to 64 ps.
 
 3 Port Balance Left Out
 =======================

@@ -12,8 +12,8 @@ levels: the top `rte_core`, one scene partition `rte_scene` and four channel par
 The picture shows the routed top level of run 12 in `runs/index.rst`, with the partitions as
 blocks. The partitions' own pictures are `runs/rte_scene_final.png` and `runs/rte_channel_final.png`.
 
-**The design is not signed off.** Both partitions pass sign-off (run 11). The top has open
-items, listed in `signoff/pending` and below.
+**The design is not signed off.** Both partitions pass sign-off (run 11). The top is open on
+port skew (run 12), listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Each level's verdict from its last whole `signoff run` is given below.
 |---------------|--------------------|-------------------------------------------------------------------|-------|
 | `rte_channel` | SIGNOFF PASS       | none (27 checks pass)                                             | run 11 |
 | `rte_scene`   | SIGNOFF PASS       | none (27 checks pass)                                             | run 11 |
-| `rte_core`    | SIGNOFF FAIL       | slack, electrical, clocks, levels, record (25 checks pass)        | run 10 |
+| `rte_core`    | SIGNOFF OPEN       | clocks: port skew (28 checks pass)                                | run 12 |
 
 The top's open item is port skew: its output alignment registers lie up to 88.3 ps after the
 mean clock arrival at SS (47.05 ps allowed). Its response path, which failed setup and slew in
