@@ -61,9 +61,9 @@ fails on hold at the reset input only: -35.1 ps of removal at FF from `core_rst_
 synchronizer in func (-9.8 ps at TT) and -46.2 ps of hold at FF from `core_rst_n` to
 `u_reset.core_sync_q` in shift (-23.7 ps at TT). Setup passes (+5.6 ps at SS), every boundary
 path passes (worst hold +1.9 ps at FF), and every loaded driver has parasitics. The input delay
-counts from the register nearest the mean clock arrival; in the flat netlist the SDC's helper
-takes that mean over the partitions' registers too, while at the top it leaves the partitions
-out as macros; sign-off meets the same paths by +0.8 ps and +11.9 ps.
+counts from the register nearest the mean clock arrival; in the flat netlist the arrival
+procedures that the SDC sources take that mean over the partitions' registers too, while at the
+top they leave the partitions out as macros; sign-off meets the same paths by +0.8 ps and +11.9 ps.
 
 ## RTL freeze
 
