@@ -1,6 +1,6 @@
 # ============================================================================
 # pins.tcl
-# Pin layers and pin sides of each level, read by the floorplan and its check
+# Pin layers and pin sides of each level, for the floorplan check
 # ============================================================================
 
 # The channel answers configuration on its west edge, beside the requests, so
@@ -11,7 +11,7 @@
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
-# Pin sides: each entry is an edge and the ports on it, in order
+# Pin sides: each entry is an edge and the ports on it
 set pin_sides(rte_channel) {
   west  {core_clk rst_n tap_valid scene_commit tap_phase* rec_valid rec_index* rec_amplitude*
          rec_az_sine* rec_el_sine* cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_error

@@ -19,7 +19,9 @@ set blackbox_modules(rte_channel) {}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Cells and macros over the core, for a partition sized from its own netlist
+# The outline, pins and macros are read from flow/frozen. These figures are
+# the sizes that they were derived from, and the floorplan check holds the
+# placed partitions to them.
 set core_utilization(rte_scene) 0.56
 
 # The channel's outline is taken from the final revision's trial synthesis
@@ -28,20 +30,6 @@ set core_utilization(rte_scene) 0.56
 # 375.1 um2 pattern SRAM, (4,288.96 + 375.1) / 0.56 = 8,328.7 um2. The base
 # netlist fills about 54% of it.
 set core_area(rte_channel) 8328.7
-
-# Core heights follow the top: four channels and the scene over the APB region
-set core_height(rte_channel) 66.96
-set core_height(rte_scene)   267.57
-
-# Die edge to core, a multiple of the row height
-set core_margin 1.08
-
-# Top: spine between the scene and the channel column, channels between the
-# stacked channel partitions, and the east strip of output alignment registers
-set top_core_margin 2.16
-set spine_width     9.72
-set partition_gap   2.16
-set east_strip      8.10
 
 # Macro keep-out for rows and the macro grid
 set macro_halo 2.16
