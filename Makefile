@@ -28,6 +28,7 @@ ECO_SCRIPTS   := flow/eco.tcl flow/extract.tcl flow/clock_slew.tcl
 
 .PHONY: all synth floorplan pdn place cts grt drt final images cases ci signoff clean FORCE
 .PHONY: check-floorplan check-floorplan-bad early design-bench
+.PHONY: freeze
 .PHONY: handoff gds lef lib netlist spef sdc
 
 all: gds images
@@ -47,7 +48,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	  $(YOSYS) -l $(BUILD)/$(1)/synth.log -c flow/synth.tcl
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(2) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/synth.v $(2) flow/floorplan.tcl flow/pins.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+	@$(STAMP) $$@ $(BUILD)/$(1)/synth.v $(2) flow/floorplan.tcl flow/frozen/$(1).tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/floorplan.log; false)
@@ -224,6 +225,20 @@ signoff:
 	done; \
 	$(MAKE) checks || status=1; \
 	exit $${status:-0}
+
+# ----------------------------------------------------------------------------
+# Frozen floorplan
+# ----------------------------------------------------------------------------
+
+# The floorplan stage reads each level's outline, pins and macro placement
+# from flow/frozen. make freeze writes those files again from the final
+# databases, and is only run on purpose, because the outline of both
+# revisions is fixed at sign-off of the base.
+freeze:
+	for level in $(LEVELS); do \
+	  DATABASE=$(BUILD)/$$level/final.odb LEVEL=$$level NUM_CORES=$(NUM_CORES) \
+	    $(OPENROAD) scripts/freeze_floorplan.tcl || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hand-off views
