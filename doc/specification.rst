@@ -614,8 +614,8 @@ area, divided by its target utilization. The scan swap replaces every ``DFFHQNx1
 (0.2916 um\ :sup:`2`) by an ``SDFHx1`` (0.3645 um\ :sup:`2`), which adds 0.0729 um\ :sup:`2` a
 flop. The synchronizer flops keep ``DFFHQNx1`` and stay out of scan. The width is rounded up to
 four sites (0.216 um), and each partition's die adds four rows (1.08 um) on every side. The
-figures of the synthesis with N = 8 are given in the following table. The flow recomputes them
-from each netlist, so they move with the RTL.
+figures of the synthesis with N = 8 are given in the following table. They set the outline that
+was frozen at sign-off of the base.
 
 ===============  ==========  =======  ==========  ======  ========  ================  ================
 Level            Cells um2   Flops    Macros um2  Target  Core um2  Core W x H (um)   Die W x H (um)
@@ -660,9 +660,14 @@ halos wide, because the taps cut the rows within one halo of the scene partition
 port must meet a buffer before any logic.
 
 The die is larger than the first estimate of 170 by 255 um, mainly because the channel
-partition synthesized to 28,672 cells against the estimated 23,000. These figures are not final.
-They are recomputed from the netlists that are signed off, and the outline freezes at sign-off
-of the base.
+partition synthesized to 28,672 cells against the estimated 23,000.
+
+The outline, the pins and the placement of the macros and partitions of every level were frozen
+at sign-off of the base, and both revisions are built in them. The floorplan stage reads them
+from ``flow/frozen``, in database units, and does not derive them from the netlist. These files
+are generated from the signed-off base databases by ``make freeze``. ``make compare-frozen``
+compares each level's floorplan with its signed-off database, and ``make compare`` compares the
+final revision with the base.
 
 12.4 Clock tree
 ---------------
