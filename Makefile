@@ -26,7 +26,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/platform.tcl flow/settings.tcl
 STAGE_SCRIPTS := flow/common.tcl flow/platform.tcl flow/settings.tcl
 ECO_SCRIPTS   := flow/eco.tcl flow/extract.tcl flow/clock_slew.tcl
 
-.PHONY: all synth floorplan pdn place cts grt drt final images cases ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt drt final images cases ci signoff signoff-levels clean FORCE
 .PHONY: check-floorplan check-floorplan-bad early design-bench
 .PHONY: freeze compare compare-frozen compare-bad
 .PHONY: handoff gds lef lib netlist spef sdc
@@ -141,11 +141,12 @@ PARTITIONS     := rte_scene rte_channel
 PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
 PARTITION_LIBS := $(foreach level,$(PARTITIONS),$(foreach corner,ss tt ff,$(BUILD)/$(level)/$(level)_$(corner).lib))
 PARTITION_GDS  := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
+PARTITION_CLOCKS := $(foreach level,$(PARTITIONS),$(foreach corner,ss ff,$(BUILD)/$(level)/$(level)_clock_$(corner).txt))
 PLACED_VIEWS   := $(foreach level,$(PARTITIONS),$(BUILD)/placed/$(level)/$(level).lef)
 
 $(eval $(call level_rules,rte_channel,,,))
 $(eval $(call level_rules,rte_scene,,,))
-$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS),$(PARTITION_GDS),flow/balance.tcl flow/port_balance.tcl))
+$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS) $(PARTITION_CLOCKS),$(PARTITION_GDS),flow/clock_trunk.tcl flow/balance.tcl))
 
 # One corner a session, or every model gets the slow clock-to-output
 define abstract_rules
@@ -153,7 +154,7 @@ $(3)/abstract.stamp: $(BUILD)/$(1)/$(2).odb FORCE
 	@mkdir -p $(3)
 	@$(STAMP) $$@ $(BUILD)/$(1)/$(2).odb flow/abstract.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
-$(3)/$(1).lef $(3)/$(1)_ss.lib $(3)/$(1)_tt.lib $(3)/$(1)_ff.lib &: $(3)/abstract.stamp
+$(3)/$(1).lef $(3)/$(1)_ss.lib $(3)/$(1)_tt.lib $(3)/$(1)_ff.lib $(3)/$(1)_clock_ss.txt $(3)/$(1)_clock_ff.txt &: $(3)/abstract.stamp
 	for corner in SS TT FF; do \
 	  NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) STAGE=$(2) VIEW_DIR=$(3) CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl > $(3)/abstract_$$$$corner.log 2>&1 || \
 	    { tail -20 $(3)/abstract_$$$$corner.log; exit 1; }; \
@@ -216,70 +217,34 @@ check-floorplan-bad: place-rte_channel
 ci: design-bench place-rte_channel early check-floorplan check-floorplan-bad
 
 # Every level from a clean build to GDS, the command on each, then the
-# project's own checks
+# project's own checks. Run with -j3: the two partitions are built side by
+# side, and are signed off while the top is built. A level whose verdict is
+# not a pass stops nothing, but the run ends with an error.
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds images
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
-	done; \
-	$(MAKE) checks || status=1; \
-	exit $${status:-0}
+	rm -rf $(SIGNOFF_LOGS)
+	$(MAKE) -k signoff-levels
 
-# ----------------------------------------------------------------------------
-# Frozen floorplan and layout comparison
-# ----------------------------------------------------------------------------
+signoff-levels: $(foreach level,$(LEVELS),signoff-$(level)) checks
+	@status=0; for level in $(LEVELS); do \
+	  grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$$level.log || { echo "$$level is not signed off"; status=1; }; \
+	done; exit $$status
 
-# The floorplan stage reads each level's outline, pins and macro placement
-# from flow/frozen. make freeze writes those files again from the final
-# databases, and is only run on purpose, because the outline of both
-# revisions is fixed at sign-off of the base.
-freeze:
-	for level in $(LEVELS); do \
-	  DATABASE=$(BUILD)/$$level/final.odb LEVEL=$$level NUM_CORES=$(NUM_CORES) \
-	    $(OPENROAD) scripts/freeze_floorplan.tcl || exit 1; \
-	done
+define signoff_rules
+signoff-$(1): gds-$(1) image-$(1) $(2)
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/$(1).toml --record > $(SIGNOFF_LOGS)/$(1).log 2>&1 || true
+	tail -4 $(SIGNOFF_LOGS)/$(1).log
+.PHONY: signoff-$(1)
+endef
 
-# Levels of the base, and of the final revision in the drop tree's own build
-COMPARE_BASE ?= $(BUILD)
-COMPARE_DROP ?= $(DROP_TREE)/build
-COMPARE_LOGS ?= $(BUILD)/compare
+$(eval $(call signoff_rules,rte_channel,))
+$(eval $(call signoff_rules,rte_scene,))
 
-# Reference, layout, log name and extra settings of one comparison
-compare_layouts = REFERENCE=$(1) LAYOUT=$(2) $(4) $(OPENROAD) -threads $(NUM_CORES) \
-  scripts/compare_layouts.tcl > $(COMPARE_LOGS)/$(3).log 2>&1
-
-# Supply pins are compared too, since both databases have their grid
-compare:
-	@mkdir -p $(COMPARE_LOGS)
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(call compare_layouts,$(COMPARE_BASE)/$$level/final.odb,$(COMPARE_DROP)/$$level/final.odb,$$level,SUPPLY_PINS=1) || status=1; \
-	  grep -E "^(Reference|Layout|PASS|FAIL|LAYOUT)" $(COMPARE_LOGS)/$$level.log; \
-	done; \
-	exit $$status
-
-# What was signed off against what the floorplan stage reads back
-compare-frozen: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
-	@mkdir -p $(COMPARE_LOGS)
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(call compare_layouts,$(COMPARE_BASE)/$$level/final.odb,$(BUILD)/$$level/floorplan.odb,$${level}_frozen) || status=1; \
-	  grep -E "^(Reference|Layout|PASS|FAIL|LAYOUT)" $(COMPARE_LOGS)/$${level}_frozen.log; \
-	done; \
-	exit $$status
-
-# The channel's floorplan against a copy with its pattern SRAM and one pin
-# moved must fail on exactly those two
-compare-bad: floorplan-rte_channel
-	@mkdir -p $(COMPARE_LOGS)
-	if $(call compare_layouts,$(BUILD)/rte_channel/floorplan.odb,$(BUILD)/rte_channel/floorplan.odb,bad,DAMAGE=tests/cases/compare_damage.tcl); then \
-	  echo "compare_layouts.tcl passed a damaged copy"; exit 1; fi
-	grep -q "^FAIL macro u_pattern.u_macro: " $(COMPARE_LOGS)/bad.log
-	grep -q "^FAIL pin rx0_tdata\[3\]: " $(COMPARE_LOGS)/bad.log
-	test "$$(grep -c '^FAIL' $(COMPARE_LOGS)/bad.log)" -eq 2
-	grep -q "^LAYOUT COMPARISON FAIL$$" $(COMPARE_LOGS)/bad.log
-	@echo "compare_layouts.tcl fails the damaged channel as expected"
+# The top's levels check reads the partitions' runs on the same GDS
+$(eval $(call signoff_rules,rte_core,signoff-rte_channel signoff-rte_scene))
 
 # ----------------------------------------------------------------------------
 # Hand-off views

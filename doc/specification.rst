@@ -674,18 +674,50 @@ final revision with the base.
 
 Each partition has its own clock tree, built by the tree builder from its clock pin, with the
 SRAMs taken off the net during the build and hung on the register tree beside them afterwards.
-The partition's views give its internal insertion delay as the late clock-tree path of its
-clock pin.
+When a partition's views are written, the mean clock arrival at its registers is measured on
+its routed layout and kept beside the views (195.6 ps for the channel and 252.7 ps for the
+scene at SS, from the partitions of run 11).
 
-At the top, the tree builder builds the tree of the top's own registers and clock gates only.
+The top's ``core_clk`` registers lie in three places: the APB region below the scene, the
+spine between the scene and the channel column, and the east strip, where the 232 output
+alignment registers are placed by script in the row beside their own output pin before the
+tree is built and are then kept there. The spine and the strip are each cut into four bands,
+one beside each channel partition, and the APB region forms a ninth group. The top's trunk is
+placed by script, and the tree builder builds only the trees below its nine taps, as given in
+the following table. All trunk and tap buffers are ``BUFx12`` cells.
+
+=====================  ==========================================  ===========================
+Buffer                 Place                                       Drives
+=====================  ==========================================  ===========================
+trunk root             spine, middle of the APB region's height    centre buffer, APB tap
+centre                 spine, at the middle gap between channels   two gap buffers
+gap buffers (2)        spine, at the lower and the upper gap       two spine taps, one strip
+                                                                   buffer across the gap
+strip buffers (2)      east strip, at the same gaps                two strip taps
+spine taps (4)         spine, middle of each channel's height      spine registers of the band
+strip taps (4)         east strip, middle of each channel's        output alignment registers
+                       height                                      of the band
+APB tap                middle of the APB region's registers        APB region registers and
+                                                                   clock gates
+=====================  ==========================================  ===========================
+
+The trunk is a binary tree along the spine, so every spine tap sees the same wires and cells,
+and so does every strip tap. No register lies more than half a channel's height from its tap.
+A strip tap lies one buffer and one crossing of the channel column (126.6 um, routed through
+the gap between channel partitions) behind a spine tap. After the tree is built, every tap
+whose registers see the clock more than 8 ps before those of the latest tap gets one ``BUFx4``
+ahead of it at a time, so that the nine groups share one mean arrival.
+
 The five partition clock pins leave the clock net during the build, because the builder puts
-hardened blocks on a macro tree of their own and balances it against the registers with long
-delay chains (2.8 ns of insertion in the first trial). Each partition then gets a branch of its
-own: a ``BUFx12`` beside its clock pin, fed from the clock port. The partition's registers are
-balanced to the top's registers, so that the pin arrival plus the internal insertion delay lies
-within 15 ps of the mean arrival at the top's registers. An early partition gets one ``BUFx4``
-more on its branch at a time, and a late one delays the top's whole tree ahead of its root.
-``apb_pclk`` has its own small tree in the APB region.
+hardened blocks on a macro tree of their own. The scene's clock pin lies beside the clock port
+and gets one buffer from it. The channels' clock pins lie along the spine, so a chain of four
+buffers runs up the spine from the port, with one stage beside each channel's pin. Each stage
+drives its channel and the next stage. A partition is balanced when its pin arrival plus its
+own mean arrival lies within 15 ps of the mean arrival at the top's registers. The mean
+arrival over all the registers of the flat netlist then equals the top's, and the port delays
+that count from it mean the same in the flat netlist as at the top. An early partition gets
+one ``BUFx4`` more on its branch at a time, and a late one delays the top's whole trunk ahead
+of its root. ``apb_pclk`` has its own small tree in the APB region.
 
 
 13 Power grid and IR drop

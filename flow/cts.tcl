@@ -64,9 +64,17 @@ foreach inst [$block getInsts] {
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# At the top the trunk to the register taps is placed by script, and the
+# builder builds only the trees below the taps
+set tree_options {}
+if {$level eq "rte_core"} {
+  source flow/clock_trunk.tcl
+  set tree_options [list -clk_nets $clock_nets]
+}
+
 # Dummy loads are left out: the builder looks for them among masters that
 # it cannot find (CTS-0118)
-clock_tree_synthesis \
+clock_tree_synthesis {*}$tree_options \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
@@ -96,7 +104,7 @@ dict for {name flops} $sram_neighbours {
 }
 
 # ----------------------------------------------------------------------------
-# Partition branches against the top's registers
+# Taps and partition branches to one mean arrival
 # ----------------------------------------------------------------------------
 
 if {$level eq "rte_core"} {
@@ -129,17 +137,6 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
-
-# At the top the port registers are brought to the mean clock arrival now,
-# once repair and legal placement have moved the tree's buffers, and the
-# budgets are read again against the new mean
-if {$level eq "rte_core"} {
-  source flow/port_balance.tcl
-  detailed_placement
-  read_sdc constraints/${level}_func.sdc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
 
 # Hold cells are freed only for the hold pass. A top whose partitions and
 # registers sit far apart needs more than the default fifth of its cells.

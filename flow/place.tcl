@@ -25,6 +25,73 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 global_placement -density $place_density -timing_driven -routability_driven
 
 # ----------------------------------------------------------------------------
+# Output alignment registers beside their pins
+# ----------------------------------------------------------------------------
+
+# The top's output registers take the row beside their own pin in the east
+# strip and stay there, so that the clock taps of the strip can be placed
+# for them before the tree is built
+if {$level eq "rte_core"} {
+  set core       [$block getCoreArea]
+  set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set strip_x    0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rte_channel"} {
+      set strip_x [expr {max($strip_x, [[$inst getBBox] xMax] + int(2 * $macro_halo * $dbu))}]
+    }
+  }
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    if {![string match m_axis_* [$bterm getName]]} {
+      continue
+    }
+
+    # The register drives the port through at most two single-input cells
+    set register ""
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 3 && $register eq ""} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      if {[string match SDFH* [[$driver getMaster] getName]] || [string match DFF* [[$driver getMaster] getName]]} {
+        set register $driver
+        break
+      }
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {$register eq ""} {
+      error "No register drives port [$bterm getName]"
+    }
+    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    set row_y [expr {[$core yMin] + int(($pin_y - [$core yMin]) / $row_height) * $row_height}]
+    $register setLocation $strip_x $row_y
+    $register setPlacementStatus PLACED
+    lappend port_registers $register
+  }
+  detailed_placement
+  foreach register $port_registers {
+    $register setPlacementStatus FIRM
+  }
+  puts "Output alignment registers placed beside their pins: [llength $port_registers]"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by location
 # ----------------------------------------------------------------------------
 
