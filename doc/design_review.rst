@@ -96,10 +96,35 @@ R15   serious   An APB write enters its access phase as   The request address, d
                 loaded a partly cleared address. It       raises it. The stretch counter is reset   reaches it). It fails on
                 stays high for 10 ns and the core writes  from a registered copy of the core        the earlier crossing and
                 another configuration register.           synchronizer's output.                    passes on RTL.
+R16   serious   The top's tap balance gives a step to     The target is the tap that is latest      the top's tree step in
+                every tap more than 8 ps before the       before any step. A tap takes one step a   run 13 (eight rounds,
+                latest one. With an 18 ps step, a tap     round while it lies more than half a      taps within 9 ps at SS)
+                9 ps early passes it by 9 ps and          step before the target, and the flow
+                becomes the latest, so the others are     fails after twelve rounds.
+                stepped again without end.
+R17   serious   The east strip's taps lie behind about    The tree step reports every tap and       tree step of run 13 (tap
+                45 ps of long wire, which cells pad on    every partition at SS and FF, hold        spread 17.0 ps at FF);
+                the other taps. At FF the cells are a     repair after the tree works at both       port skew at SS, TT and
+                third faster and the wires are not, so    corners, and sign-off checks port skew    FF in sign-off
+                the strip is 13 to 24 ps later than the   at SS, TT and FF.
+                APB tap and the channels there, and the
+                channel-to-strip hold paths need that
+                much more delay.
+R18   minor     Partitions may lie 15 ps from the top's   Partitions are stepped to within half a   flat timing of the clean
+                mean, and hold about 19,000 of some       step (8 ps) of the top's mean; the flow   run
+                21,000 core registers, so the flat mean   fails beyond 15 ps.
+                can lie 13.5 ps from the top's and port
+                delays differ between the flat netlist
+                and the top.
+R19   minor     The crossing from a gap buffer to a       Corrected in the specification's clock    none needed
+                strip buffer was given as 126.6 um. It    tree section.
+                is 135.5 um.
 ====  ========  ========================================  ========================================  ==========================
 
 The faults R1 to R6 and R12 to R15 affect ordinary operation or the handling of limits and
-errors, and are rated serious. The others are rated minor. The collision outcomes of R8 and of
+errors, and are rated serious. R16 to R19 come from the review of the top's clock structure
+(the specification's clock tree section) before its first run. R16 and R17 would have broken
+the build or the boundary timing and are rated serious. The others are rated minor. The collision outcomes of R8 and of
 the other cases where requests meet are listed in *Malton-RTE Echo-Synthesis Core: Interface*,
 section 6.
 
@@ -112,4 +137,8 @@ the slot count for N = 8, 10 and 12, the steering-phase scaling, the record and 
 layouts, the adder-tree widths, the address map sizes, the macro pin sides and orientations, the
 pin counts on every edge, the boundary and port timing, the pipeline stages at 941 ps, the
 IR-drop split and the Vt plan. A later change to the architecture is reviewed in the same way
-and added to this table.
+and added to this table. The review of the top's clock structure found the trunk symmetric
+(gap buffers 71.28 um from the centre, taps 35.64 um from the gap buffers), the partitions'
+required arrivals reachable with a few steps, the slew of the 136 um unbuffered legs at 50 to
+80 ps, room for the crossing wires in the 2.16 um gaps, and every strip register within
+34.56 um of its tap.

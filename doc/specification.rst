@@ -689,6 +689,8 @@ the following table. All trunk and tap buffers are ``BUFx12`` cells.
 =====================  ==========================================  ===========================
 Buffer                 Place                                       Drives
 =====================  ==========================================  ===========================
+port buffer            beside the clock port                       trunk root, scene branch,
+                                                                   channel root
 trunk root             spine, middle of the APB region's height    centre buffer, APB tap
 centre                 spine, at the middle gap between channels   two gap buffers
 gap buffers (2)        spine, at the lower and the upper gap       two spine taps, one strip
@@ -703,21 +705,26 @@ APB tap                middle of the APB region's registers        APB region re
 
 The trunk is a binary tree along the spine, so every spine tap sees the same wires and cells,
 and so does every strip tap. No register lies more than half a channel's height from its tap.
-A strip tap lies one buffer and one crossing of the channel column (126.6 um, routed through
-the gap between channel partitions) behind a spine tap. After the tree is built, every tap
-whose registers see the clock more than 8 ps before those of the latest tap gets one ``BUFx4``
-ahead of it at a time, so that the nine groups share one mean arrival.
+A strip tap lies one buffer and one crossing of the channel column (135.5 um from the gap
+buffer to the strip buffer, routed through the gap between channel partitions) behind a spine
+tap. After the tree is built, the tap whose registers see the clock latest at SS sets the
+target. In each round every tap still more than 8 ps before that target gets one ``BUFx4``
+ahead of it, so no tap passes the target by more than half a step and the rounds end. The
+strip's path holds more wire than the others, which cells pad, so the groups' spread at FF is
+larger than at SS. Both are reported by the tree step.
 
 The five partition clock pins leave the clock net during the build, because the builder puts
 hardened blocks on a macro tree of their own. The scene's clock pin lies beside the clock port
-and gets one buffer from it. The channels' clock pins lie along the spine, so a chain of four
-buffers runs up the spine from the port, with one stage beside each channel's pin. Each stage
-drives its channel and the next stage. A partition is balanced when its pin arrival plus its
-own mean arrival lies within 15 ps of the mean arrival at the top's registers. The mean
-arrival over all the registers of the flat netlist then equals the top's, and the port delays
-that count from it mean the same in the flat netlist as at the top. An early partition gets
-one ``BUFx4`` more on its branch at a time, and a late one delays the top's whole trunk ahead
-of its root. ``apb_pclk`` has its own small tree in the APB region.
+and gets one buffer from the port buffer. The channels' clock pins lie near the foot of each
+channel on the spine side. A channel root on the spine midway between the pins of channels 1
+and 2 feeds one buffer midway between the pins of channels 0 and 1 and one midway between
+those of channels 2 and 3, and each of these drives its two channels. A partition is balanced
+when its pin arrival plus its own mean arrival lies within 8 ps (half a step) of the mean
+arrival at the top's registers, and the flow fails beyond 15 ps. The mean arrival over all the
+registers of the flat netlist then lies within a few picoseconds of the top's, and the port
+delays that count from it mean the same in the flat netlist as at the top. An early partition
+gets one ``BUFx4`` more between its feed and its pin at a time, and a late one delays the
+top's whole trunk ahead of its root. ``apb_pclk`` has its own small tree in the APB region.
 
 
 13 Power grid and IR drop
