@@ -28,7 +28,7 @@ ECO_SCRIPTS   := flow/eco.tcl flow/extract.tcl flow/clock_slew.tcl
 
 .PHONY: all synth floorplan pdn place cts grt drt final images cases ci signoff clean FORCE
 .PHONY: check-floorplan check-floorplan-bad early design-bench
-.PHONY: handoff gds lef lib netlist spef sdc
+.PHONY: gds abstracts handoff handoff-drop handoff-check handoff-check-drop handoff-check-bad
 
 all: gds images
 
@@ -162,6 +162,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level),final,$(BUILD)/$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level),place,$(BUILD)/placed/$(level))))
 
+abstracts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef)
+
 synth:     $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 pdn:       $(foreach level,$(LEVELS),pdn-$(level))
@@ -170,6 +172,7 @@ cts:       $(foreach level,$(LEVELS),cts-$(level))
 grt:       $(foreach level,$(LEVELS),grt-$(level))
 drt:       $(foreach level,$(LEVELS),drt-$(level))
 final:     $(foreach level,$(LEVELS),final-$(level))
+gds:       $(foreach level,$(LEVELS),gds-$(level))
 images:    $(foreach level,$(LEVELS),image-$(level))
 
 # ----------------------------------------------------------------------------
@@ -218,7 +221,7 @@ ci: design-bench place-rte_channel early check-floorplan check-floorplan-bad
 # project's own checks
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds images
+	$(MAKE) gds abstracts images
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
@@ -229,45 +232,49 @@ signoff:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
+# flow/handoff.mk runs as a make of its own, without the flow's rules, so the
+# hand-off never rebuilds a level: make signoff (or make gds abstracts) must
+# have built the revision first. The final revision's databases lie in the
+# drop tree's own build folder.
+HANDOFF_MAKE = -f flow/handoff.mk NUM_CORES=$(NUM_CORES)
 
-handoff: gds lef lib netlist spef sdc
+handoff:
+	$(MAKE) $(HANDOFF_MAKE) REVISION=base TREE=. all
+	$(MAKE) $(HANDOFF_MAKE) REVISION=base TREE=. check
 
-gds: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds)
-lef: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef)
-lib: $(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(HANDOFF)/$(level)/$(level)_$(corner).lib))
-netlist: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v)
-spef: $(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(HANDOFF)/$(level)/$(level)_$(corner).spef))
-sdc: $(foreach level,$(LEVELS),$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+handoff-drop:
+	$(MAKE) $(HANDOFF_MAKE) REVISION=drop TREE=$(DROP_TREE) all
+	$(MAKE) $(HANDOFF_MAKE) REVISION=drop TREE=$(DROP_TREE) check
 
-define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
+handoff-check:
+	$(MAKE) $(HANDOFF_MAKE) REVISION=base TREE=. check
 
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
-	@mkdir -p $$(@D)
-	cp $$< $$@
+handoff-check-drop:
+	$(MAKE) $(HANDOFF_MAKE) REVISION=drop TREE=$(DROP_TREE) check
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# The check of the set and the SDC read-back must each fail on a damaged copy
+# of the base hand-off. The copy links to the base files, so the base set
+# must be up to date first, or a rule could write through a link.
+HANDOFF_BAD := $(BUILD)/handoff/damaged
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-# The kit has one extraction corner, so the three files hold the same parasitics
-$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.spef
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-endef
-
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+handoff-check-bad: handoff
+	rm -rf $(HANDOFF_BAD)
+	cp -rs $(CURDIR)/$(BUILD)/handoff/base $(HANDOFF_BAD)
+	rm $(HANDOFF_BAD)/rte_scene/rte_scene_pins.csv
+	rm $(HANDOFF_BAD)/rte_core/rte_core_ss.lib && touch $(HANDOFF_BAD)/rte_core/rte_core_ss.lib
+	$(MAKE) $(HANDOFF_MAKE) REVISION=damaged TREE=. check > $(HANDOFF_BAD)/check.log 2>&1 && \
+	  { echo "check_handoff.py passed a damaged set"; exit 1; } || true
+	grep -q "FAIL  missing rte_scene/rte_scene_pins.csv" $(HANDOFF_BAD)/check.log
+	grep -q "FAIL  empty rte_core/rte_core_ss.lib" $(HANDOFF_BAD)/check.log
+	grep -q "HANDOFF CHECK FAIL" $(HANDOFF_BAD)/check.log
+	rm $(HANDOFF_BAD)/logs/rte_channel_func_readback.*
+	$(MAKE) $(HANDOFF_MAKE) REVISION=damaged TREE=. DAMAGE=tests/cases/handoff_sdc_damage.tcl \
+	  $(HANDOFF_BAD)/logs/rte_channel_func_readback.pass > $(HANDOFF_BAD)/readback.log 2>&1 && \
+	  { echo "handoff_sdc.tcl passed a damaged SDC"; exit 1; } || true
+	grep -q "FAIL  loading: Warning .* port 'rx8_tdata\[0\]' not found" $(HANDOFF_BAD)/logs/rte_channel_func_readback.log
+	grep -q "FAIL  rx0_tdata\[0\] max slack" $(HANDOFF_BAD)/logs/rte_channel_func_readback.log
+	grep -q "SDC READBACK FAIL" $(HANDOFF_BAD)/logs/rte_channel_func_readback.log
+	@echo "the hand-off check and the SDC read-back fail their damaged inputs as expected"
 
 # ----------------------------------------------------------------------------
 # Project checks and the final revision
@@ -284,6 +291,6 @@ include eco/drop.mk
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core $(BUILD)/placed $(HANDOFF)
+	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core $(BUILD)/placed $(BUILD)/handoff
 
 FORCE:
