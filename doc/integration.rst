@@ -10,33 +10,40 @@ types inside it (``rte_scene`` once and ``rte_channel`` four times). The ports a
 specified in *Malton-RTE Echo-Synthesis Core: Interface*, and the function, floorplan and budgets
 in *Malton-RTE Echo-Synthesis Core: Block Specification*.
 
-The channel partition has passed sign-off. The scene partition and the top have open items,
-listed in the repository's open-items file, so the block as a whole is not signed off. The views
-listed here are built by ``make handoff`` from the routed databases. Figures in this document
-are planned values unless a run is named.
+Both revisions are delivered, the azimuth-only base and the final revision with elevation
+steering, in the same outline and pins. Of the base, both partitions have passed sign-off and
+the top has open items, listed with their figures in the repository's open-items file, so the
+block as a whole is not signed off. The final revision has not been placed or routed, so its
+views are not built yet. Figures in this document are planned values unless a run is named.
 
 1.1 Outline and pins
 --------------------
 
-The outline, pins and macro placement freeze at sign-off of the base revision, and the final
-revision is rebuilt inside them. The outline and pin definition are handed off as given in the
-following table. The outline is derived from the synthesis, as set out in *Malton-RTE Echo-Synthesis
-Core: Block Specification*, section 12.3, and is not frozen yet.
+The outline, pins and macro placement froze at sign-off of the base. The floorplan of every
+level reads them from the frozen files committed under ``flow/frozen``, so the final revision is
+rebuilt inside them. The frozen outlines are given in the following table.
 
-=============================  ================================================
-Item                           Value
-=============================  ================================================
-die outline                    189.97 x 287.55 um, derived with the channel
-                               outline of the final revision at 56%
-aspect ratio                   1.514, portrait
-pin layers                     M4 on the west and east edges, M5 on the south
-                               edge
-pin definition file            to be filled when the outline freezes
-=============================  ================================================
+===============  ====================  ==========================  =========================
+Level            Die (um)              Pin layers                  Pin definition
+===============  ====================  ==========================  =========================
+``rte_core``     189.97 x 287.55       M4 west and east, M5 south  ``rte_core_outline.def``,
+                                                                   ``rte_core_pins.csv``
+``rte_channel``  126.58 x 69.12        M4 west and east            ``rte_channel_outline.def``,
+                                                                   ``rte_channel_pins.csv``
+``rte_scene``    36.94 x 269.73        M4 west and east, M5 south  ``rte_scene_outline.def``,
+                                                                   ``rte_scene_pins.csv``
+===============  ====================  ==========================  =========================
 
-The pins are placed by edge, as given in the following table. The two output streams of each
-channel partition leave on the east edge beside it. The stream and trigger pins on the west edge
-face the scene partition's own pins across a strip of port buffers, and ``core_clk`` and
+The die of ``rte_core`` is derived in *Malton-RTE Echo-Synthesis Core: Block Specification*,
+section 12.3, and has an aspect ratio of 1.514. The outline DEF of each level holds the die area
+and every pin with its layer, shape and placement, and no cells or routing. The pin table holds
+one row for each pin shape: port, direction, use, edge, layer, centre and size in um. A shape that
+lies on no die edge has the edge ``none``. These are the supply straps (``VDD`` and ``VSS`` on
+M9 at the top, on M6 in the partitions).
+
+The top's pins are placed by edge, as given in the following table. The two output streams of
+each channel partition leave on the east edge beside it. The stream and trigger pins on the west
+edge face the scene partition's own pins across a strip of port buffers, and ``core_clk`` and
 ``core_rst_n`` enter the west edge beside the APB region.
 
 =======  ======  ================================================================
@@ -51,25 +58,81 @@ south    107     ``apb_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`
 1.2 Views
 ---------
 
-The views are built by ``make handoff`` for each revision, the base and the final revision.
-The flow ends at placement so far, so none of them is built yet. They are listed in the following
+The hand-off set of each level is built by ``make handoff`` for the base and by
+``make handoff-drop`` for the final revision, in ``build/handoff/<revision>/<level>/``. Both
+read the revision's routed databases as they are and never rebuild a level, so ``make signoff``
+(or ``make gds abstracts``) must have built them first. The final revision's databases lie in
+the build folder of its patched tree, ``build/drop/build``. The views are given in the
+following table.
+
+=================  ==============================  ===============================  ================
+View               File                            Generator                        Corner or mode
+=================  ==============================  ===============================  ================
+GDS                ``<level>.gds``                 ``flow/gds.py``                  none
+netlist            ``<level>.v``                   ``flow/finish.tcl``              none
+SPEF               ``<level>_ss.spef``,            ``flow/finish.tcl``              SS, TT, FF
+                   ``<level>_tt.spef``,
+                   ``<level>_ff.spef``
+LEF abstract       ``<level>.lef``                 ``flow/abstract.tcl``            none
+Liberty            ``<level>_ss.lib``,             ``flow/abstract.tcl``            SS, TT, FF
+                   ``<level>_tt.lib``,
+                   ``<level>_ff.lib``
+SDC                ``<level>_func.sdc``,           ``flow/handoff_sdc.tcl``         ``func``,
+                   ``<level>_shift.sdc``                                            ``shift``
+outline and pins   ``<level>_outline.def``         ``flow/handoff_pins.tcl``        none
+pin table          ``<level>_pins.csv``            ``flow/handoff_pins.tcl``        none
+port budgets       ``<level>_budgets.csv``         ``scripts/port_budgets.py``      ``func``,
+                   (partitions only)                                                ``shift``
+=================  ==============================  ===============================  ================
+
+The kit has one extraction corner, so the three SPEF files of a level hold the same extraction
+of its final database. The Liberty models are the timing models of the routed level at each
+corner, with the partitions' SRAMs on their typical-only views, so every timing figure that
+involves a macro is an estimate.
+
+``make handoff-check`` (and ``make handoff-check-drop``) fails when any file of the set, or the
+read-back verdict of an SDC, is missing or empty. ``make handoff`` and ``make handoff-drop`` run
+it at the end.
+
+1.3 Stand-alone SDC
+-------------------
+
+The project's SDC counts every port delay from the register nearest the mean clock arrival,
+which procedures of the sign-off installation find in the built clock tree, so it cannot be read
+without them. The hand-off SDC is written by OpenSTA (``write_sdc``) after the project's SDC was
+read on the final netlist and SPEF at SS, TT and FF with the clock tree built. It holds the
+resolved values and sources no file. Its constructs are written as given in the following
 table.
 
-==================  =============================================  ================
-View                Contents                                       Status
-==================  =============================================  ================
-GDS                 ``rte_core`` with both partition types          not yet built
-LEF                 abstract of ``rte_core`` and of each            not yet built
-                    partition type
-Liberty             timing model of ``rte_core`` at SS and FF       not yet built
-netlist             Verilog netlist of each level                   not yet built
-SPEF                extracted parasitics of each level              not yet built
-SDC                 constraints of each level, ``func`` and         written, not yet
-                    ``shift``                                       signed off
-==================  =============================================  ================
+=================================  ===============================================================
+Construct                          Hand-off SDC
+=================================  ===============================================================
+port delay against the mean        ``set_input_delay`` and ``set_output_delay`` on each port, with
+clock arrival                      ``-reference_pin`` naming the chosen register's clock pin
+case analysis                      kept (``scan_en``, ``test_mode``)
+derates                            kept, the global 5% as one value for cells and nets and the
+                                   SRAM derates on the library cell
+uncertainty                        kept for each clock and check
+driving cell and load              kept on each port, the driver with an input transition of 0
+                                   and no library name
+propagated clocks                  ``set_propagated_clock`` on each clock
+exceptions                         kept, with register lists written as instance names
+comments                           lost, so the written reasons stay in the project's SDC only
+=================================  ===============================================================
 
-The SRAM timing views of the kit are typical only, so every timing figure that involves a macro
-is an estimate.
+Sign-off times each corner in a session of its own, where the reference is the register nearest
+that corner's mean. The hand-off SDC names one register for every corner, the one whose
+largest offset over the three corners is smallest. Its offsets from each corner's mean are listed in the
+write log (``build/handoff/<revision>/logs/<level>_<mode>_write.log``). On the base databases of
+runs 11 and 12 they are at most 1.8 ps.
+
+Every hand-off SDC is read back in a clean OpenSTA session with the kit's SS Liberty, the
+hand-off netlist and, for the top, the partitions' hand-off models. The read-back fails on any
+warning or error while loading, on a command that matches nothing, and on a file that is
+sourced. It then reads the hand-off SPEF and compares, at SS, the worst setup and hold slack of
+the design and of every port with those of the project's SDC on the same netlist and SPEF. A
+difference of more than 0.01 ps, or any difference in the reported paths of the two worst input
+and output paths of each path group, fails.
 
 
 2 Clocks and resets for the chip
@@ -115,7 +178,16 @@ both, ``shift``    every port                                        4.0 ns     
 =================  ================================================  ==========  ==========
 
 The four channel partitions share one pin placement and one set of budgets, because all four
-are placed in R0 with their inputs on the west side and their outputs on the east side.
+are placed in R0 with their inputs and configuration responses on the west side and their
+streams and scan outputs on the east side.
+
+The budgets are handed off with each partition's abstract in ``<level>_budgets.csv``. It is
+written from the port entries of the partition's sign-off configuration, which sign-off holds
+the partition's SDC to, and has one row for each port and mode: direction, clock, minimum and
+maximum external delay in ns, the reference (``mean``, the mean clock arrival at the partition's
+registers), and the assumed driver or load. The hand-off SDC gives only each port's clock and
+the clock's period, from which the ``shift`` budgets (40% of 10 ns) are computed. Clock ports
+and supplies have no row.
 
 
 4 Macros
@@ -172,7 +244,9 @@ shift and also enables every clock gate. ``test_mode`` bypasses both reset synch
 7 Status
 ========
 
-Nothing is signed off yet. The design is signed off only when one sign-off run gives SIGNOFF
-PASS at every level for both revisions and the project's own scripts pass. Until then every
-view delivered is taken from the best routed database, and the open items are listed in the
-project's pending list with their figures.
+The base partitions passed sign-off in run 11. The top is open on port skew (run 12), and flat
+timing of the top with its partitions fails on hold from ``core_rst_n``. Both items stand in the
+open-items file with their figures. The final revision has not been placed or routed. The design
+is signed off only when one sign-off run gives SIGNOFF PASS at every level for both revisions
+and the project's own scripts pass. Until then every view delivered is taken from the best
+routed database.

@@ -115,12 +115,14 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 
 ## Running
 
-| Command        | What it does                                                                                                                              |
-|----------------|-------------------------------------------------------------------------------------------------------------------------------------------|
-| `make ci`      | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks and the floorplan check |
-| `make signoff` | rebuilds every level from a clean checkout and runs `signoff` on each (hours)                                                             |
-| `make cases`   | regenerates the test vectors in `tests/cases/` from the model                                                                             |
-| `make handoff` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)                                                                         |
+| Command                  | What it does                                                                                                                               |
+|--------------------------|--------------------------------------------------------------------------------------------------------------------------------------------|
+| `make ci`                | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks and the floorplan check  |
+| `make signoff`           | rebuilds every level from a clean checkout and runs `signoff` on each (hours)                                                              |
+| `make cases`             | regenerates the test vectors in `tests/cases/` from the model                                                                              |
+| `make handoff`           | builds and checks the base hand-off set of every level: GDS, netlist, SPEF, LEF, Liberty, stand-alone SDC, outline DEF, pin table, budgets |
+| `make handoff-drop`      | the same for the final revision, from the databases of `build/drop/build`                                                                  |
+| `make handoff-check-bad` | shows that the hand-off check and the SDC read-back fail on a damaged copy of the base set                                                 |
 
 ## Documents
 
