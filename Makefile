@@ -252,9 +252,10 @@ handoff-check:
 handoff-check-drop:
 	$(MAKE) $(HANDOFF_MAKE) REVISION=drop TREE=$(DROP_TREE) check
 
-# The check of the set and the SDC read-back must each fail on a damaged copy
-# of the base hand-off. The copy links to the base files, so the base set
-# must be up to date first, or a rule could write through a link.
+# The check of the set, the SDC read-back and the outline DEF's read-back must
+# each fail on a damaged copy of the base hand-off. The copy links to the base
+# files, so the base set must be up to date first, or a rule could write
+# through a link.
 HANDOFF_BAD := $(BUILD)/handoff/damaged
 
 handoff-check-bad: handoff
@@ -274,7 +275,12 @@ handoff-check-bad: handoff
 	grep -q "FAIL  loading: Warning .* port 'rx8_tdata\[0\]' not found" $(HANDOFF_BAD)/logs/rte_channel_func_readback.log
 	grep -q "FAIL  rx0_tdata\[0\] max slack" $(HANDOFF_BAD)/logs/rte_channel_func_readback.log
 	grep -q "SDC READBACK FAIL" $(HANDOFF_BAD)/logs/rte_channel_func_readback.log
-	@echo "the hand-off check and the SDC read-back fail their damaged inputs as expected"
+	NUM_CORES=$(NUM_CORES) LEVEL=rte_channel DATABASE=$(BUILD)/rte_channel/final.odb DAMAGE=tests/cases/handoff_pins_damage.tcl \
+	  DEF=$(HANDOFF_BAD)/moved_pin.def CSV=$(HANDOFF_BAD)/moved_pin.csv \
+	  $(OPENROAD) flow/handoff_pins.tcl > $(HANDOFF_BAD)/pins.log 2>&1 && \
+	  { echo "handoff_pins.tcl passed a moved pin"; exit 1; } || true
+	grep -q "PIN DEFINITION FAIL: port cfg_ack reads back with other shapes" $(HANDOFF_BAD)/pins.log
+	@echo "the hand-off check, the SDC read-back and the pin read-back fail their damaged inputs as expected"
 
 # ----------------------------------------------------------------------------
 # Project checks and the final revision

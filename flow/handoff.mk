@@ -4,9 +4,9 @@
 # ============================================================================
 
 # This is a make of its own, run from the project's root by make handoff and
-# make handoff-drop. It holds no rule of the flow, so it copies and converts
-# the databases that sign-off passed and can never rebuild one; a missing
-# database stops it with "No rule to make target".
+# make handoff-drop. It holds no rule of the flow, so it only copies and
+# converts the databases that sign-off passed and can never rebuild one. A
+# missing database stops it with "No rule to make target".
 
 REVISION  ?= base
 TREE      ?= .

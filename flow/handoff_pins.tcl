@@ -114,6 +114,10 @@ close $csv
 # Read back
 # ----------------------------------------------------------------------------
 
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
+  source $::env(DAMAGE)
+}
+
 # A second database reads the DEF with the kit's technology only, so a pin
 # that needs anything more fails here rather than at the chip
 set check_db [odb::dbDatabase_create]
