@@ -122,7 +122,7 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 | `make cases`             | regenerates the test vectors in `tests/cases/` from the model                                                                              |
 | `make handoff`           | builds and checks the base hand-off set of every level: GDS, netlist, SPEF, LEF, Liberty, stand-alone SDC, outline DEF, pin table, budgets |
 | `make handoff-drop`      | the same for the final revision, from the databases of `build/drop/build`                                                                  |
-| `make handoff-check-bad` | shows that the hand-off check and the SDC read-back fail on a damaged copy of the base set                                                 |
+| `make handoff-check-bad` | shows that the hand-off check and both read-backs fail on damaged copies of the base set                                                   |
 
 ## Documents
 
