@@ -1906,6 +1906,52 @@ module rte_core_tb;
   endtask
 
   // ==========================================================================
+  // Dropped-trigger count at saturation
+  // ==========================================================================
+
+  localparam int DROPPED_MAX = 65535;
+
+  // One-cycle pulses with one low cycle between them, the fastest that the trigger allows
+  task automatic trigger_burst(input int count);
+    int first_edge = core_edge + 10;
+    for (int i = 0; i < count; i++) begin
+      schedule_trigger(first_edge + 2 * i);
+    end
+    wait_edge(first_edge + 2 * count + 10);
+  endtask
+
+  // After a core reset no table is valid and no swap is pending, so every trigger is dropped
+  // and counted. The count takes about 131,000 cycles, so a run that has already failed skips it
+  // to keep mutant runs short.
+  task automatic test_dropped_saturation();
+    if (error_count > 0) begin
+      return;
+    end
+
+    reset_both();
+    wait_core_side();
+    apb_write(ADDR_CONTROL, 32'h1);
+    apb_check(ADDR_DROPPED_TRIGGERS, 32'h0);
+
+    // Up to the last step below the limit
+    trigger_burst(DROPPED_MAX - 1);
+    apb_check(ADDR_DROPPED_TRIGGERS, 32'(DROPPED_MAX - 1));
+    apb_check(ADDR_STATUS, 32'h08, 32'hFF);
+
+    // Limit reached and held
+    trigger_burst(1);
+    apb_check(ADDR_DROPPED_TRIGGERS, 32'(DROPPED_MAX));
+    trigger_burst(3);
+    apb_check(ADDR_DROPPED_TRIGGERS, 32'(DROPPED_MAX));
+
+    // Clear from the limit
+    apb_write(ADDR_DROPPED_TRIGGERS, 32'h0000_FFFF);
+    apb_check(ADDR_DROPPED_TRIGGERS, 32'h0);
+    trigger_burst(1);
+    apb_check(ADDR_DROPPED_TRIGGERS, 32'h1);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1977,6 +2023,7 @@ module rte_core_tb;
       "registers": begin
         watchdog_limit = 300us;
         test_registers();
+        test_dropped_saturation();
       end
       default: begin
         report_error($sformatf("unknown test %s", test_name));
