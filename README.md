@@ -101,7 +101,8 @@ Open:
 ### Mutant survivors
 
 The scores below are from `signoff run --only bench,mutants` on commit `f367589` for each level.
-They equal those of the same draw before the dropped-trigger count was added.
+They equal those of the same run on commit `9c2565f`, before the dropped-trigger count was added,
+with the same survivors.
 
 | Level         | All modules      | Control logic  | Survivors     |
 |---------------|------------------|----------------|---------------|
@@ -111,19 +112,19 @@ They equal those of the same draw before the dropped-trigger count was added.
 
 An assertion inside the design cannot catch them either. Sign-off refuses a bench that names
 `dut.` or uses `bind`, and it runs every mutant on a flat netlist of its level, read without the
-RTL's assertions, so the clock-gate wrappers and the scheduler's fetches have no names there. The
-following table gives the reason that each survivor stays hidden, found from the RTL and not
+RTL's assertions, so neither the clock-gate wrappers nor the scheduler's scan exist there by name.
+The following table gives the reason that each survivor stays hidden, found from the RTL and not
 proved.
 
-| Level   | Mutant | Change                                                  | Why the ports and registers do not show it |
-|---------|--------|---------------------------------------------------------|--------------------------------------------|
-| top     | 95     | `~rst_n` stuck at 0 in the steering gate enable of `u_channel2.u_antenna1` | The steering registers keep their value through a core reset. The amplitude registers reset to 0, and the first commit after the reset loads new steering on the edge that takes the commit beat, so the old value only meets an amplitude of 0. |
-| top     | 106    | `prefetch_start` inverted in the scan of `u_scheduler1` | The scan restarts whenever it is idle and adds reads in free slots. A tap loads a word only while it waits for that word number, and the words that taps wait for are never old enough to be overwritten, so each load gets the word that the tap needs. |
-| scene   | 27     | reset value 1 in `load_enable[2]` of tap 5              | A word buffer of tap 5 loads during reset. Word buffers have no reset, every word is loaded again before it plays, and the outputs are 0 until the first commit. |
-| scene   | 97     | `prefetch_valid` of `u_scheduler0` inverted             | As for 106, reads are added in free slots and a fetch can move within its frame. A word read before it is written is loaded again from the packer's write, which comes later in the same window. |
-| channel | 8, 95  | result gate of scatterer 7 always open (`SE` stuck at 1, or the index compare stuck at 1) | The result register reloads from the last steering stage. That stage holds scatterer 7's values from the end of each pass until the next pass, so the commit at T + 256 takes the right values. |
-| channel | 97     | `final_valid` stuck at 1                                | The result register that the final index selects reloads the values that it already holds. |
-| channel | 21     | no reset on `partial_valid`                             | It takes the reset `fetch_valid` one cycle later, so it can open the last stage's gate for one cycle in reset, while `final_valid` stays 0 and no result register loads. |
+| Level         | Mutant | Change                                                  | Why the ports and registers do not show it |
+|---------------|--------|---------------------------------------------------------|--------------------------------------------|
+| `rte_core`    | 95     | `~rst_n` stuck at 0 in the steering gate enable of `u_channel2.u_antenna1` | The steering registers keep their value through a core reset. The amplitude registers reset to 0, and the first commit after the reset loads new steering on the edge that takes the commit beat, so the old value only meets an amplitude of 0. |
+| `rte_core`    | 106    | `prefetch_start` inverted in the scan of `u_scheduler1` | The scan restarts whenever it is idle and adds reads in free slots. A tap loads a word only while it waits for that word number, and the words that taps wait for are never old enough to be overwritten, so each load gets the word that the tap needs. |
+| `rte_scene`   | 27     | reset value 1 in `load_enable[2]` of tap 5              | A word buffer of tap 5 loads during reset. Word buffers have no reset, every word is loaded again before it plays, and the outputs are 0 until the first commit. |
+| `rte_scene`   | 97     | `prefetch_valid` of `u_scheduler0` inverted             | As for 106, reads are added in free slots and a fetch can move within its frame. A word read before it is written is loaded again from the packer's write, which comes later in the same window. |
+| `rte_channel` | 8, 95  | result gate of scatterer 7 always open (`SE` stuck at 1, or the index compare stuck at 1) | The result register reloads from the last steering stage. That stage holds scatterer 7's values from the end of each pass until the next pass, so the commit at T + 256 takes the right values. |
+| `rte_channel` | 97     | `final_valid` stuck at 1                                | The result register that the final index selects reloads the values that it already holds. |
+| `rte_channel` | 21     | no reset on `partial_valid`                             | It takes the reset `fetch_valid` one cycle later, so it can open the last stage's gate for one cycle in reset, while `final_valid` stays 0 and no result register loads. |
 
 ## Tools
 
