@@ -40,7 +40,7 @@ $scene_pin connect $feed_net
 lassign [pin_point_um $scene_pin] x y
 insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$feed_net getName]] \
   -load_pins [get_pins u_scene/core_clk] -location [list $x [expr {$y - 2.0}]] \
-  -buffer_name clock_branch_u_scene -net_name clock_branch_u_scene
+  -buffer_name clock_branch_u_scene -net_name net_clock_branch_u_scene
 
 foreach index {0 1 2 3} {
   [[$block findInst u_channel$index] findITerm core_clk] connect [lindex $channel_feed_nets [expr {$index / 2}]]
@@ -65,7 +65,7 @@ proc tap_of {inst} {
   for {set depth 0} {$depth < 40} {incr depth} {
     # The builder parts a tap's registers from its clock gates on a net of
     # its own, named after the tap's net
-    if {[regexp {^clock_tap_([a-z]+[0-9]?)(_regs)?$} [$net getName] -> tap]} {
+    if {[regexp {^net_clock_tap_([a-z]+[0-9]?)(_regs)?$} [$net getName] -> tap]} {
       return $tap
     }
     set driver ""
@@ -142,7 +142,7 @@ proc add_step {load_pin} {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [pin_point_um $iterm] x y
   insert_buffer -buffer_cell $step_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $load_pin] \
-    -location [list $x $y] -buffer_name clock_step_$added -net_name clock_step_$added
+    -location [list $x $y] -buffer_name clock_step_$added -net_name net_clock_step_$added
   incr added
 }
 

@@ -86,13 +86,15 @@ proc pin_point {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A buffer at a point, fed from a net, driving a new net of its own name
+# A buffer at a point, fed from a net, driving a new net named after it. A
+# net never takes an instance's name, or a parasitics file's nodes on it
+# read as pins of the instance and the net is left without its wire.
 proc trunk_buffer {name x y input_net} {
   global block trunk_master
   set inst [odb::dbInst_create $block $trunk_master $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block net_$name]
   $net setSigType CLOCK
   foreach mterm [$trunk_master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
