@@ -146,7 +146,7 @@ PLACED_VIEWS   := $(foreach level,$(PARTITIONS),$(BUILD)/placed/$(level)/$(level
 
 $(eval $(call level_rules,rte_channel,,,))
 $(eval $(call level_rules,rte_scene,,,))
-$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS) $(PARTITION_CLOCKS),$(PARTITION_GDS),flow/clock_trunk.tcl flow/balance.tcl))
+$(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS) $(PARTITION_CLOCKS),$(PARTITION_GDS),flow/clock_trunk.tcl flow/balance.tcl flow/scan_enable.tcl))
 
 # One corner a session, or every model gets the slow clock-to-output
 define abstract_rules

@@ -230,3 +230,9 @@ close $handle
 if {$late > $tolerance || $early < -$tolerance} {
   error "Partition clock branches not balanced within $tolerance ps"
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable into the partitions
+# ----------------------------------------------------------------------------
+
+source flow/scan_enable.tcl
