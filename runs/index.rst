@@ -30,4 +30,5 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 11     2026-12-20  rte_channel  GDS, sign-off   +22.4      0         +7.3      0         0      31,161      ``partitions_signed_off.rst``
 11     2026-12-20  rte_scene    GDS, sign-off   +8.6       0         +1.1      0         0      18,380      ``partitions_signed_off.rst``
 12     2026-12-20  rte_core     GDS, sign-off   +56.2      0         +0.8      0         0      7,329 own   ``top_responses_west.rst``
+13     2026-12-21  rte_core     ECO, final      +103.0     0         +10.0     0         0      3,204 own   ``top_clock_trunk.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================
