@@ -247,6 +247,61 @@ $(eval $(call signoff_rules,rte_scene,))
 $(eval $(call signoff_rules,rte_core,signoff-rte_channel signoff-rte_scene))
 
 # ----------------------------------------------------------------------------
+# Frozen floorplan and layout comparison
+# ----------------------------------------------------------------------------
+
+# The floorplan stage reads each level's outline, pins and macro placement
+# from flow/frozen. make freeze writes those files again from the final
+# databases, and is only run on purpose, because the outline of both
+# revisions is fixed at sign-off of the base.
+freeze:
+	for level in $(LEVELS); do \
+	  DATABASE=$(BUILD)/$$level/final.odb LEVEL=$$level NUM_CORES=$(NUM_CORES) \
+	    $(OPENROAD) scripts/freeze_floorplan.tcl || exit 1; \
+	done
+
+# Levels of the base, and of the final revision in the drop tree's own build
+COMPARE_BASE ?= $(BUILD)
+COMPARE_DROP ?= $(DROP_TREE)/build
+COMPARE_LOGS ?= $(BUILD)/compare
+
+# Reference, layout, log name and extra settings of one comparison
+compare_layouts = REFERENCE=$(1) LAYOUT=$(2) $(4) $(OPENROAD) -threads $(NUM_CORES) \
+  scripts/compare_layouts.tcl > $(COMPARE_LOGS)/$(3).log 2>&1
+
+# Supply pins are compared too, since both databases have their grid
+compare:
+	@mkdir -p $(COMPARE_LOGS)
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(call compare_layouts,$(COMPARE_BASE)/$$level/final.odb,$(COMPARE_DROP)/$$level/final.odb,$$level,SUPPLY_PINS=1) || status=1; \
+	  grep -E "^(Reference|Layout|PASS|FAIL|LAYOUT)" $(COMPARE_LOGS)/$$level.log; \
+	done; \
+	exit $$status
+
+# What was signed off against what the floorplan stage reads back
+compare-frozen: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
+	@mkdir -p $(COMPARE_LOGS)
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(call compare_layouts,$(COMPARE_BASE)/$$level/final.odb,$(BUILD)/$$level/floorplan.odb,$${level}_frozen) || status=1; \
+	  grep -E "^(Reference|Layout|PASS|FAIL|LAYOUT)" $(COMPARE_LOGS)/$${level}_frozen.log; \
+	done; \
+	exit $$status
+
+# The channel's floorplan against a copy with its pattern SRAM and one pin
+# moved must fail on exactly those two
+compare-bad: floorplan-rte_channel
+	@mkdir -p $(COMPARE_LOGS)
+	if $(call compare_layouts,$(BUILD)/rte_channel/floorplan.odb,$(BUILD)/rte_channel/floorplan.odb,bad,DAMAGE=tests/cases/compare_damage.tcl); then \
+	  echo "compare_layouts.tcl passed a damaged copy"; exit 1; fi
+	grep -q "^FAIL macro u_pattern.u_macro: " $(COMPARE_LOGS)/bad.log
+	grep -q "^FAIL pin rx0_tdata\[3\]: " $(COMPARE_LOGS)/bad.log
+	test "$$(grep -c '^FAIL' $(COMPARE_LOGS)/bad.log)" -eq 2
+	grep -q "^LAYOUT COMPARISON FAIL$$" $(COMPARE_LOGS)/bad.log
+	@echo "compare_layouts.tcl fails the damaged channel as expected"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
