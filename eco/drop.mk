@@ -4,20 +4,21 @@
 # ============================================================================
 
 DROP_TREE    := $(BUILD)/drop
+DROP_DESIGNS := $(DROP_TREE)/signoff/designs
 DROP_PATCHES := $(sort $(wildcard eco/drop/*.patch))
-DROP_FOLDERS := rtl model tb tests designs constraints flow signoff scripts doc
+DROP_FOLDERS := rtl model tb tests designs constraints flow signoff scripts doc eco
 DROP_FILES   := Makefile README.md
-DROP_SCRIPTS := eco/drop.mk eco/tree_designs.py
 
 .PHONY: drop-tree drop-bench
 
 # The tree is copied again whenever the content of a source, a patch or these
 # scripts changes. Stage outputs under the tree are left in place.
 $(DROP_TREE)/tree.stamp: FORCE
-	@$(STAMP) $@ $(shell find $(DROP_FOLDERS) -type f -not -path '*/__pycache__/*' | sort) \
-	  $(DROP_FILES) $(DROP_PATCHES) $(DROP_SCRIPTS)
+	@$(STAMP) $@ $(shell find $(DROP_FOLDERS) -type f -not -path '*/__pycache__/*' | sort) $(DROP_FILES)
 
-# The marker is written last, so a copy that stopped half-way is made again
+# The marker is written last, so a copy that stopped half-way is made again.
+# Every level of both revisions is built in the same frozen floorplan, so a
+# patch that reaches flow/frozen stops the copy.
 $(DROP_TREE)/tree.done: $(DROP_TREE)/tree.stamp
 	rm -f $@
 	rm -rf $(addprefix $(DROP_TREE)/,$(DROP_FOLDERS) $(DROP_FILES))
@@ -25,9 +26,10 @@ $(DROP_TREE)/tree.done: $(DROP_TREE)/tree.stamp
 	for patch in $(DROP_PATCHES); do \
 	  patch -d $(DROP_TREE) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	diff -r flow/frozen $(DROP_TREE)/flow/frozen
 	cd $(DROP_TREE) && python3 model/selftest.py
 	cd $(DROP_TREE) && python3 model/gen_cases.py
-	python3 eco/tree_designs.py $(DROP_TREE)
+	python3 eco/tree_designs.py $(DROP_TREE) $(DROP_DESIGNS)
 	touch $@
 
 drop-tree: $(DROP_TREE)/tree.done
@@ -36,6 +38,6 @@ drop-tree: $(DROP_TREE)/tree.done
 # stay at build/drop for these runs
 drop-bench: drop-tree
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -D variant=drop -D tree=$(DROP_TREE) -D designs=$(DROP_TREE)/designs \
+	  signoff run signoff/$$level.toml -D variant=drop -D tree=$(DROP_TREE) -D designs=$(DROP_DESIGNS) \
 	    --only lock,design,bench || exit 1; \
 	done

@@ -42,13 +42,17 @@ def rewrite(design, tree):
 def main():
     parser = argparse.ArgumentParser(description="Write design descriptions for a patched copy")
     parser.add_argument("tree", help="copy of the sources, relative to the project root")
+    parser.add_argument("out", help="folder for the descriptions seen from the project root")
     arguments = parser.parse_args()
 
-    # The copy's own descriptions are rewritten in place
+    # The copy keeps its own descriptions, which its Makefile reads from inside
+    # the copy; sign-off runs from the project root and reads these
     tree = arguments.tree.rstrip("/")
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
     for path in sorted(Path(tree, "designs").glob("*.json")):
         design = rewrite(json.loads(path.read_text()), tree)
-        path.write_text(json.dumps(design, indent=2) + "\n")
+        (out / path.name).write_text(json.dumps(design, indent=2) + "\n")
 
 
 if __name__ == "__main__":
