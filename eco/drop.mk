@@ -38,6 +38,5 @@ drop-tree: $(DROP_TREE)/tree.done
 # stay at build/drop for these runs
 drop-bench: drop-tree
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -D variant=drop -D tree=$(DROP_TREE) -D designs=$(DROP_DESIGNS) \
-	    --only lock,design,bench || exit 1; \
+	  signoff run signoff/$${level}_drop.toml --only lock,design,bench --out $(BUILD)/signoff-drop-$$level || exit 1; \
 	done

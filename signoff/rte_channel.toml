@@ -7,7 +7,7 @@ include = "signoff/rte_channel.limits.toml"
 design  = "$designs/rte_channel.json"
 name    = "rte_channel-$variant"
 
-# The final revision runs with -D variant=drop -D tree=build/drop -D designs=build/drop/designs
+# The final revision has a configuration of its own, rte_channel_drop.toml
 [vars]
 variant = "base"
 tree    = "build"

@@ -7,9 +7,8 @@ include = "signoff/rte_core.limits.toml"
 design  = "$designs/rte_core.json"
 name    = "rte_core-$variant"
 
-# The final revision runs with -D variant=drop -D tree=build/drop -D views=build/drop
-# -D designs=build/drop/designs; CI's early run reads the placed partitions'
-# views with -D views=build/placed
+# CI's early run reads the placed partitions' views with -D views=build/placed.
+# The final revision has a configuration of its own, rte_core_drop.toml.
 [vars]
 variant = "base"
 tree    = "build"

@@ -7,7 +7,7 @@ include = "signoff/rte_scene.limits.toml"
 design  = "$designs/rte_scene.json"
 name    = "rte_scene-$variant"
 
-# The final revision runs with -D variant=drop -D tree=build/drop -D designs=build/drop/designs
+# The final revision has a configuration of its own, rte_scene_drop.toml
 [vars]
 variant = "base"
 tree    = "build"
