@@ -216,16 +216,21 @@ check-floorplan-bad: place-rte_channel
 
 ci: design-bench place-rte_channel early check-floorplan check-floorplan-bad
 
-# Every level from a clean build to GDS, the command on each, then the
-# project's own checks. Run with -j3: the two partitions are built side by
-# side, and are signed off while the top is built. A level whose verdict is
-# not a pass stops nothing, but the run ends with an error.
+# Both revisions from a clean build to GDS, the command on each level, the
+# project's own checks on each, then the comparison of their layouts. Run with
+# -j3: the base's two partitions are built side by side, and are signed off
+# while its top is built. Each partition of the final revision follows the
+# base's, and its top follows its partitions. A level whose verdict is not a
+# pass stops nothing, but the run ends with an error.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 signoff:
 	$(MAKE) clean
 	rm -rf $(SIGNOFF_LOGS)
-	$(MAKE) -k signoff-levels
+	status=0; \
+	$(MAKE) -k signoff-levels signoff-drop-levels || status=1; \
+	$(MAKE) compare || status=1; \
+	exit $$status
 
 signoff-levels: $(foreach level,$(LEVELS),signoff-$(level)) checks
 	@status=0; for level in $(LEVELS); do \
@@ -262,7 +267,7 @@ freeze:
 
 # Levels of the base, and of the final revision in the drop tree's own build
 COMPARE_BASE ?= $(BUILD)
-COMPARE_DROP ?= $(DROP_TREE)/build
+COMPARE_DROP ?= $(DROP_BUILD)
 COMPARE_LOGS ?= $(BUILD)/compare
 
 # Reference, layout, log name and extra settings of one comparison
@@ -352,7 +357,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # Scan shift, reset, flat timing and targets (make checks)
 include scripts/checks.mk
 
-# Final revision tree (make drop-tree, drop-bench)
+# Final revision tree, layout and sign-off (make drop-tree, drop-gds, drop-checks)
 include eco/drop.mk
 
 # ----------------------------------------------------------------------------
@@ -360,6 +365,6 @@ include eco/drop.mk
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core $(BUILD)/placed $(HANDOFF)
+	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core $(BUILD)/placed $(HANDOFF) $(DROP_TREE)
 
 FORCE:

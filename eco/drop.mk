@@ -1,6 +1,6 @@
 # ============================================================================
 # drop.mk
-# Final revision tree and layout from eco/drop
+# Final revision tree, layout and sign-off from eco/drop
 # ============================================================================
 
 DROP_TREE    := $(BUILD)/drop
@@ -13,6 +13,7 @@ DROP_MAKE    := $(MAKE) -C $(DROP_TREE)
 
 .PHONY: drop-tree drop-bench drop-gds drop-gds-rte_channel drop-gds-rte_core drop-images drop-checks
 .PHONY: drop-scene drop-scene-equiv drop-scene-equiv-bad drop-synth-rte_scene
+.PHONY: signoff-drop-levels signoff-drop-checks $(foreach level,$(LEVELS),signoff-drop-$(level))
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -147,3 +148,43 @@ $(SCENE_DROP)/carry.done: $(SCENE_DROP)/carry.stamp
 	  { echo "the tree's Makefile would rebuild the carried scene"; \
 	    find $(SCENE_DROP) -maxdepth 1 -type f $(foreach name,$(SCENE_OWN),-not -name '$(name)') -delete; exit 1; }
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off of the final revision
+# ----------------------------------------------------------------------------
+
+# Each [frozen] table starts from the base's database of its level. The figures
+# are recorded under the names rte_*-drop in the same runs/signoff.csv.
+signoff-drop-levels: $(foreach level,$(LEVELS),signoff-drop-$(level)) signoff-drop-checks
+	@status=0; for level in $(LEVELS); do \
+	  grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$${level}_drop.log || { echo "$$level of the final revision is not signed off"; status=1; }; \
+	done; exit $$status
+
+signoff-drop-rte_channel: drop-tree $(BUILD)/rte_channel/final.odb
+	$(DROP_MAKE) gds-rte_channel image-rte_channel
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/rte_channel_drop.toml --record > $(SIGNOFF_LOGS)/rte_channel_drop.log 2>&1 || true
+	tail -4 $(SIGNOFF_LOGS)/rte_channel_drop.log
+
+signoff-drop-rte_scene: drop-scene $(BUILD)/rte_scene/final.odb
+	$(DROP_MAKE) image-rte_scene
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/rte_scene_drop.toml --record > $(SIGNOFF_LOGS)/rte_scene_drop.log 2>&1 || true
+	tail -4 $(SIGNOFF_LOGS)/rte_scene_drop.log
+
+# The top's levels check reads the runs of the final revision's partitions
+signoff-drop-rte_core: signoff-drop-rte_channel signoff-drop-rte_scene $(BUILD)/rte_core/final.odb
+	$(DROP_MAKE) gds-rte_core image-rte_core
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/rte_core_drop.toml --record > $(SIGNOFF_LOGS)/rte_core_drop.log 2>&1 || true
+	tail -4 $(SIGNOFF_LOGS)/rte_core_drop.log
+
+signoff-drop-checks: signoff-drop-rte_core
+	$(DROP_MAKE) checks
+
+# In a run with the base, each partition of the final revision starts once the
+# base's same partition is signed off
+ifneq ($(filter signoff-levels,$(MAKECMDGOALS)),)
+signoff-drop-rte_channel: signoff-rte_channel
+signoff-drop-rte_scene: signoff-rte_scene
+endif
