@@ -9,7 +9,6 @@ DROP_DESIGNS := $(DROP_TREE)/signoff/designs
 DROP_PATCHES := $(sort $(wildcard eco/drop/*.patch))
 DROP_FOLDERS := rtl model tb tests designs constraints flow signoff scripts doc eco
 DROP_FILES   := Makefile README.md
-DROP_MAKE    := $(MAKE) -C $(DROP_TREE)
 
 .PHONY: drop-tree drop-bench drop-gds drop-gds-rte_channel drop-gds-rte_core drop-images drop-checks
 .PHONY: drop-scene drop-scene-equiv drop-scene-equiv-bad drop-synth-rte_scene
@@ -57,17 +56,17 @@ drop-bench: drop-tree
 drop-gds: drop-gds-rte_channel drop-scene drop-gds-rte_core
 
 drop-gds-rte_channel: drop-tree
-	$(DROP_MAKE) gds-rte_channel
+	$(MAKE) -C $(DROP_TREE) gds-rte_channel
 
 # The top reads the partitions' views, so the scene must be in place first
 drop-gds-rte_core: drop-gds-rte_channel drop-scene
-	$(DROP_MAKE) gds-rte_core
+	$(MAKE) -C $(DROP_TREE) gds-rte_core
 
 drop-images: drop-gds
-	$(DROP_MAKE) images
+	$(MAKE) -C $(DROP_TREE) images
 
 drop-checks: drop-gds
-	$(DROP_MAKE) checks
+	$(MAKE) -C $(DROP_TREE) checks
 
 # ----------------------------------------------------------------------------
 # Scene partition of the final revision
@@ -85,13 +84,13 @@ ifeq ($(DROP_SCENE),carry)
 drop-scene: $(SCENE_DROP)/carry.done
 else ifeq ($(DROP_SCENE),rebuild)
 drop-scene: drop-tree
-	$(DROP_MAKE) gds-rte_scene
+	$(MAKE) -C $(DROP_TREE) gds-rte_scene
 else
 $(error DROP_SCENE is carry or rebuild, not $(DROP_SCENE))
 endif
 
 drop-synth-rte_scene: drop-tree
-	$(DROP_MAKE) synth-rte_scene
+	$(MAKE) -C $(DROP_TREE) synth-rte_scene
 
 drop-scene-equiv: $(SCENE_DROP)/equiv.done
 
@@ -143,7 +142,7 @@ $(SCENE_DROP)/carry.done: $(SCENE_DROP)/carry.stamp
 	find $(SCENE_DROP) -maxdepth 1 -type f $(foreach name,$(SCENE_OWN),-not -name '$(name)') -delete
 	find $(SCENE_BASE) -maxdepth 1 -type f $(foreach name,$(SCENE_OWN),-not -name '$(name)') -exec cp -p {} $(SCENE_DROP)/ \;
 	cd $(DROP_TREE) && sha256sum $(SCENE_STAMPS) > build/rte_scene/carry_stamps.txt
-	$(DROP_MAKE) --no-print-directory $(addprefix -o ,$(SCENE_OUTPUTS)) $(SCENE_STAMPS)
+	$(MAKE) -C $(DROP_TREE) --no-print-directory $(addprefix -o ,$(SCENE_OUTPUTS)) $(SCENE_STAMPS)
 	(cd $(DROP_TREE) && sha256sum --check --quiet build/rte_scene/carry_stamps.txt) || \
 	  { echo "the tree's Makefile would rebuild the carried scene"; \
 	    find $(SCENE_DROP) -maxdepth 1 -type f $(foreach name,$(SCENE_OWN),-not -name '$(name)') -delete; exit 1; }
@@ -161,26 +160,26 @@ signoff-drop-levels: $(foreach level,$(LEVELS),signoff-drop-$(level)) signoff-dr
 	done; exit $$status
 
 signoff-drop-rte_channel: drop-tree $(BUILD)/rte_channel/final.odb
-	$(DROP_MAKE) gds-rte_channel image-rte_channel
+	$(MAKE) -C $(DROP_TREE) gds-rte_channel image-rte_channel
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/rte_channel_drop.toml --record > $(SIGNOFF_LOGS)/rte_channel_drop.log 2>&1 || true
 	tail -4 $(SIGNOFF_LOGS)/rte_channel_drop.log
 
 signoff-drop-rte_scene: drop-scene $(BUILD)/rte_scene/final.odb
-	$(DROP_MAKE) image-rte_scene
+	$(MAKE) -C $(DROP_TREE) image-rte_scene
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/rte_scene_drop.toml --record > $(SIGNOFF_LOGS)/rte_scene_drop.log 2>&1 || true
 	tail -4 $(SIGNOFF_LOGS)/rte_scene_drop.log
 
 # The top's levels check reads the runs of the final revision's partitions
 signoff-drop-rte_core: signoff-drop-rte_channel signoff-drop-rte_scene $(BUILD)/rte_core/final.odb
-	$(DROP_MAKE) gds-rte_core image-rte_core
+	$(MAKE) -C $(DROP_TREE) gds-rte_core image-rte_core
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/rte_core_drop.toml --record > $(SIGNOFF_LOGS)/rte_core_drop.log 2>&1 || true
 	tail -4 $(SIGNOFF_LOGS)/rte_core_drop.log
 
 signoff-drop-checks: signoff-drop-rte_core
-	$(DROP_MAKE) checks
+	$(MAKE) -C $(DROP_TREE) checks
 
 # In a run with the base, each partition of the final revision starts once the
 # base's same partition is signed off
