@@ -24,8 +24,10 @@ gds   = "$tree/build/rte_scene/final.gds"
 # Frozen outline and pins
 # ----------------------------------------------------------------------------
 
+# The carried scene's database is a copy of the base's, which the check
+# refuses as its own start, so it starts from the DEF of the same database
 [frozen]
-start = "build/rte_scene/final.odb"
+start = "build/rte_scene/final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ----------------------------------------------------------------------------
