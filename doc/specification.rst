@@ -787,9 +787,44 @@ with the vertical position y\ :sub:`a` from ``ANT_Y0`` and ``ANT_Y1``, and the p
 indexed by ``{az_k[11:8], el_k[11:8]}``. ``REVISION`` becomes 2. The elevation field, its record
 bus bits and the vertical position registers exist in the base, so no pin moves.
 
-The final revision is kept as a patch set that the build applies to a copy of the RTL and
-testbench. It is rebuilt in the base's frozen outline, pins and macro placement, and everything
-else may be rebuilt. Each level's sign-off configuration has the variants ``base`` and ``drop``.
+The final revision is kept as a patch set in ``eco/drop``, which ``make drop-tree`` applies to a
+copy of the repository in ``build/drop``. The base's RTL and scripts are left as they are. The
+copy's own Makefile builds every level into ``build/drop/build``, in the base's frozen outline,
+pins and macro placement, and the copy is refused if a patch reaches ``flow/frozen``. The levels
+are built as given in the following table.
+
+===============  ==============================================  ===================================
+Level            Change in the final revision                    Layout
+===============  ==============================================  ===================================
+``rte_channel``  elevation term and two-angle pattern index in   rebuilt from its own synthesis
+                 the steering engine
+``rte_scene``    none (``REVISION`` is read by the top alone)    the base's, carried over after an
+                                                                 equivalence proof
+``rte_core``     ``REVISION`` in the ``ID`` register             rebuilt on the final revision's
+                                                                 partition views
+===============  ==============================================  ===================================
+
+The scene's netlist of the final revision is proved equal to the base's by ``make
+drop-scene-equiv`` (Yosys, with the registers matched by name, the kit cells taken by their
+Liberty functions, the clock gate taken as an enable and the SRAMs matched as black boxes).
+Only then is the base's routed scene copied into the tree, with its stamps and file dates. The
+tree's Makefile must then compute the same stamps, or it would build the scene again over the
+copy, so in that case the copy is removed and the carry fails. With ``DROP_SCENE=rebuild`` the
+scene is built in the tree like the channel.
+
+Each level has a sign-off configuration of its own for the final revision,
+``signoff/LEVEL_drop.toml``. It includes the same locked limits and the throughput and latency
+targets of section 9, and reads its design and files from the tree. Its ``[frozen]`` table
+starts from the base's signed-off database of the level and keeps the ports, the pin shapes and
+order and the outline. The scene's table starts from the DEF written from that database instead,
+because the carried database is a copy of the base's and the check refuses a start that equals
+the final layout. The runs are named ``rte_channel-drop``, ``rte_scene-drop`` and
+``rte_core-drop``, and record into the same ``runs/signoff.csv`` as the base.
+
+``make signoff`` builds and signs off both revisions. Each partition of the final revision
+starts once the base's partition is signed off, and its top once its own partitions are signed
+off and the base's top is built. The project's own checks then run in the tree, and ``make
+compare`` holds the outline, pins and macro placement of every level to the base's.
 
 
 16 References

@@ -30,4 +30,7 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 11     2026-12-20  rte_channel  GDS, sign-off   +22.4      0         +7.3      0         0      31,161      ``partitions_signed_off.rst``
 11     2026-12-20  rte_scene    GDS, sign-off   +8.6       0         +1.1      0         0      18,380      ``partitions_signed_off.rst``
 12     2026-12-20  rte_core     GDS, sign-off   +56.2      0         +0.8      0         0      7,329 own   ``top_responses_west.rst``
+13     2026-12-20  rte_channel  drop floorplan  \-         \-        \-        \-        \-     29,728      ``drop_floorplan.rst``
+13     2026-12-20  rte_scene    drop floorplan  \-         \-        \-        \-        \-     13,121      ``drop_floorplan.rst``
+13     2026-12-20  rte_core     drop synthesis  \-         \-        \-        \-        \-     2,071 own   ``drop_floorplan.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================

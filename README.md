@@ -92,7 +92,9 @@ Open:
   (record of run 12).
 - Flat timing fails on hold from the reset input `core_rst_n` at FF and TT (record of run 12 and
   above).
-- The final revision passes its bench at every level but has not been placed or routed.
+- The final revision passes its bench at every level. Its channel and scene are synthesized and
+  floorplanned in the frozen outline, and its scene netlist is proved equal to the base's, but
+  no level of it has been placed or routed (record of run 13).
 - The mutant survivors change nothing at the ports that the bench can see: a steering clock-gate
   enable whose stale value only meets an amplitude of 0, and a prefetch-scan restart that only
   adds reads in free slots (top); at the partition levels a scan-enable or reset stuck value
@@ -115,12 +117,16 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 
 ## Running
 
-| Command        | What it does                                                                                                                              |
-|----------------|-------------------------------------------------------------------------------------------------------------------------------------------|
-| `make ci`      | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks and the floorplan check |
-| `make signoff` | rebuilds every level from a clean checkout and runs `signoff` on each (hours)                                                             |
-| `make cases`   | regenerates the test vectors in `tests/cases/` from the model                                                                             |
-| `make handoff` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)                                                                         |
+| Command            | What it does                                                                                                                              |
+|--------------------|-------------------------------------------------------------------------------------------------------------------------------------------|
+| `make ci`          | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks and the floorplan check |
+| `make signoff`     | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them (hours)       |
+| `make cases`       | regenerates the test vectors in `tests/cases/` from the model                                                                             |
+| `make handoff`     | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)                                                                         |
+| `make drop-tree`   | writes the final revision's tree, a patched copy of the repository, in `build/drop`                                                       |
+| `make drop-gds`    | builds the final revision's levels in the tree, with the scene carried over from the base once `make drop-scene-equiv` passes             |
+| `make drop-checks` | runs the own checks (scan, reset, flat timing, targets) on the final revision in the tree                                                 |
+| `make compare`     | compares outline, pins and macro placement of both revisions at every level                                                               |
 
 ## Documents
 
