@@ -1,6 +1,6 @@
 // ============================================================================
 // clock_gate_proof.v
-// Kit clock gate as an AND with its enable, for netlist proofs
+// Kit clock gate as an enabled AND, for proofs
 // ============================================================================
 
 module ICGx1_ASAP7_75t_R (

@@ -1,6 +1,6 @@
 # ============================================================================
 # equiv_damage.tcl
-# One XOR gate of the final revision's netlist made an XNOR
+# One XOR gate of the netlist made an XNOR
 # ============================================================================
 
 set gates [tee -q -s result.string select -list drop/t:XOR2x2_ASAP7_75t_R]
