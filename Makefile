@@ -219,16 +219,21 @@ check-floorplan-bad: place-rte_channel
 
 ci: design-bench place-rte_channel early check-floorplan check-floorplan-bad compare-bad
 
-# Every level from a clean build to GDS, the command on each, then the
-# project's own checks. Run with -j3: the two partitions are built side by
-# side, and are signed off while the top is built. A level whose verdict is
-# not a pass stops nothing, but the run ends with an error.
+# Both revisions from a clean build to GDS, the command on each level, the
+# project's own checks on each, then the comparison of their layouts. Run with
+# -j3: the base's two partitions are built side by side, and are signed off
+# while its top is built. Each partition of the final revision follows the
+# base's, and its top follows its partitions. A level whose verdict is not a
+# pass stops nothing, but the run ends with an error.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 signoff:
 	$(MAKE) clean
 	rm -rf $(SIGNOFF_LOGS)
-	$(MAKE) -k signoff-levels
+	status=0; \
+	$(MAKE) -k signoff-levels signoff-drop-levels || status=1; \
+	$(MAKE) compare || status=1; \
+	exit $$status
 
 signoff-levels: $(foreach level,$(LEVELS),signoff-$(level)) checks abstracts
 	@status=0; for level in $(LEVELS); do \
@@ -265,7 +270,7 @@ freeze:
 
 # Levels of the base, and of the final revision in the drop tree's own build
 COMPARE_BASE ?= $(BUILD)
-COMPARE_DROP ?= $(DROP_TREE)/build
+COMPARE_DROP ?= $(DROP_BUILD)
 COMPARE_LOGS ?= $(BUILD)/compare
 
 # Reference, layout, log name and extra settings of one comparison
@@ -303,8 +308,6 @@ compare-bad: floorplan-rte_channel
 	test "$$(grep -c '^FAIL' $(COMPARE_LOGS)/bad.log)" -eq 2
 	grep -q "^LAYOUT COMPARISON FAIL$$" $(COMPARE_LOGS)/bad.log
 	@echo "compare_layouts.tcl fails the damaged channel as expected"
-
-# ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -367,7 +370,7 @@ handoff-check-bad: handoff
 # Scan shift, reset, flat timing and targets (make checks)
 include scripts/checks.mk
 
-# Final revision tree (make drop-tree, drop-bench)
+# Final revision tree, layout and sign-off (make drop-tree, drop-gds, drop-checks)
 include eco/drop.mk
 
 # ----------------------------------------------------------------------------
@@ -375,6 +378,6 @@ include eco/drop.mk
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core $(BUILD)/placed $(BUILD)/handoff
+	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core $(BUILD)/placed $(BUILD)/handoff $(DROP_TREE)
 
 FORCE:

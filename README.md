@@ -93,7 +93,9 @@ Open:
   (record of run 12).
 - Flat timing fails on hold from the reset input `core_rst_n` at FF and TT (record of run 12 and
   above).
-- The final revision passes its bench at every level but has not been placed or routed.
+- The final revision passes its bench at every level. Its channel and scene are synthesized and
+  floorplanned in the frozen outline, and its scene netlist is proved equal to the base's, but
+  no level of it has been placed or routed (record of run 14).
 - Eight mutants survive, listed below. None changes a port or a register, so the bench cannot
   catch them.
 - Every open sign-off item stands in `signoff/pending` with its figure.
@@ -143,12 +145,17 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 
 | Command                  | What it does                                                                                                                               |
 |--------------------------|--------------------------------------------------------------------------------------------------------------------------------------------|
-| `make ci`                | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks and the floorplan check  |
-| `make signoff`           | rebuilds every level from a clean checkout and runs `signoff` on each (hours)                                                              |
+| `make ci`                | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks, the floorplan check and the comparison's bad case |
+| `make signoff`           | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them (hours)       |
 | `make cases`             | regenerates the test vectors in `tests/cases/` from the model                                                                              |
 | `make handoff`           | builds and checks the base hand-off set of every level: GDS, netlist, SPEF, LEF, Liberty, stand-alone SDC, outline DEF, pin table, budgets |
 | `make handoff-drop`      | the same for the final revision, from the databases of `build/drop/build`                                                                  |
 | `make handoff-check-bad` | shows that the hand-off check and both read-backs fail on damaged copies of the base set                                                   |
+| `make drop-tree`         | writes the final revision's tree, a patched copy of the repository, in `build/drop`                                                        |
+| `make drop-gds`          | builds the final revision's levels in the tree, with the scene carried over from the base once `make drop-scene-equiv` passes              |
+| `make drop-checks`       | runs the own checks (scan, reset, flat timing, targets) on the final revision in the tree                                                  |
+| `make compare`           | compares outline, pins and macro placement of both revisions at every level                                                                |
+| `make freeze`            | writes the frozen outline, pin and macro files of `flow/frozen` again from the signed-off databases (on purpose only)                      |
 
 ## Documents
 
