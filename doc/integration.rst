@@ -11,10 +11,9 @@ specified in *Malton-RTE Echo-Synthesis Core: Interface*, and the function, floo
 in *Malton-RTE Echo-Synthesis Core: Block Specification*.
 
 Both revisions are delivered, the azimuth-only base and the final revision with elevation
-steering, in the same outline and pins. Of the base, both partitions have passed sign-off and
-the top has open items, listed with their figures in the repository's open-items file, so the
-block as a whole is not signed off. The final revision has not been placed or routed, so its
-views are not built yet. Figures in this document are planned values unless a run is named.
+steering, in the same outline and pins. The base's status is given in section 7. The final
+revision has not been placed or routed, so its views are not built yet. Figures in this
+document are planned values unless a run is named.
 
 1.1 Outline and pins
 --------------------
@@ -244,9 +243,11 @@ shift and also enables every clock gate. ``test_mode`` bypasses both reset synch
 7 Status
 ========
 
-The base partitions passed sign-off in run 11. The top is open on port skew (run 12), and flat
-timing of the top with its partitions fails on hold from ``core_rst_n``. Both items stand in the
-open-items file with their figures. The final revision has not been placed or routed. The design
-is signed off only when one sign-off run gives SIGNOFF PASS at every level for both revisions
-and the project's own scripts pass. Until then every view delivered is taken from the best
-routed database.
+The base passed sign-off at every level in one build from a clean checkout (run 15): SIGNOFF PASS
+at ``rte_channel``, ``rte_scene`` and ``rte_core``, with the project's own checks passing, flat
+timing of the top with its partitions among them. The final revision is built by its own make
+targets in the same frozen outline, pins and macro placement and has its own sign-off
+configurations, but none of its levels has been placed or routed yet. The block as delivered in
+both revisions is signed off only when the final revision passes too and the comparison of the
+two shows identical outline, pins and macro placement. The base's hand-off views listed above were
+built from the databases of run 15, and every stand-alone SDC was read back clean.

@@ -34,4 +34,7 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 14     2026-12-21  rte_channel  drop floorplan  \-         \-        \-        \-        \-     29,728      ``drop_floorplan.rst``
 14     2026-12-21  rte_scene    drop floorplan  \-         \-        \-        \-        \-     13,121      ``drop_floorplan.rst``
 14     2026-12-21  rte_core     drop synthesis  \-         \-        \-        \-        \-     2,071 own   ``drop_floorplan.rst``
+15     2026-12-21  rte_channel  GDS, sign-off   +22.4      0         +7.3      0         0      31,161      ``clean_build.rst``
+15     2026-12-21  rte_scene    GDS, sign-off   +8.6       0         +1.1      0         0      18,380      ``clean_build.rst``
+15     2026-12-21  rte_core     GDS, sign-off   +143.7     0         +10.2     0         0      3,197 own   ``clean_build.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================

@@ -17,19 +17,19 @@ rte_channel-base,wire_length_um,128771
 rte_core-base,bench_latency_cycles,36
 rte_core-base,bench_latency_spread_cycles,0
 rte_core-base,bench_samples_per_cycle,1
-rte_core-base,cell_area_um2,869.551
+rte_core-base,cell_area_um2,571.74
 rte_core-base,core_area_um2,52582.2
 rte_core-base,die_area_um2,54626.4
 rte_core-base,excepted_endpoints,328
 rte_core-base,exceptions,11
-rte_core-base,hold_slack_ns,0.000771
+rte_core-base,hold_slack_ns,0.010189
 rte_core-base,max_delays_ns,0.941
 rte_core-base,period_ns,0.941
-rte_core-base,power_mw,79.2726
-rte_core-base,setup_slack_ns,0.056207
+rte_core-base,power_mw,78.9869
+rte_core-base,setup_slack_ns,0.143689
 rte_core-base,synth_cells,2066
 rte_core-base,timed_endpoints,6935
-rte_core-base,wire_length_um,99345.9
+rte_core-base,wire_length_um,88017.5
 rte_scene-base,bench_latency_cycles,36
 rte_scene-base,bench_latency_spread_cycles,0
 rte_scene-base,bench_samples_per_cycle,1

@@ -9,61 +9,70 @@ levels: the top `rte_core`, one scene partition `rte_scene` and four channel par
 
 ![Routed top level with the scene partition and four channel partitions, top cells coloured by unit](runs/rte_core_final.png)
 
-The picture shows the routed top level of run 12 in `runs/index.rst`, with the partitions as
-blocks. The partitions' own pictures are `runs/rte_scene_final.png` and `runs/rte_channel_final.png`.
+The picture shows the routed top level of the clean build (run 15 in `runs/index.rst`), with the
+partitions as blocks and the top's cells coloured by unit. The partitions' own pictures are `runs/rte_scene_final.png` and
+`runs/rte_channel_final.png`.
 
-**The design is not signed off.** Both partitions pass sign-off (run 11). The top is open on
-port skew (run 12), listed in `signoff/pending` and below.
+**The base is signed off.** One `make -j3 signoff` from a clean checkout (run 15) gave SIGNOFF
+PASS at `rte_channel`, `rte_scene` and `rte_core`, and the project's own checks passed on it. The
+final revision has not been placed or routed, so the block as delivered in both revisions is not
+yet signed off.
 
 ## Targets and results
 
 The targets of the specification are listed below with the measured results. Figures marked RTL
 come from the testbench on the RTL (`+test=workload`). The others come from the whole sign-off
-runs of run 11 (partitions) and run 12 (top), on extracted parasitics, except the placed cell
-counts and utilizations, which the flow reports. The runs are listed in `runs/index.rst`.
+runs of the clean build (run 15 in `runs/index.rst`, `make -j3 signoff` from a clean checkout of
+commit `a9fe537`), on extracted parasitics, except the placed cell counts and
+utilizations, which the flow reports.
 
-| Target                               | Specification                         | Measured (routed, extracted)                                       |
-|--------------------------------------|---------------------------------------|--------------------------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +22.4 ps, scene +8.6 ps, top +56.2 ps                      |
-| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +7.3 ps, scene +1.1 ps, top +0.8 ps                        |
-| APB clock                            | 10 ns, asynchronous                   | setup met in both modes at every level                             |
-| Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                          |
-| Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                           |
-| Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                            |
-| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in func at every level; top port skew 88.3 ps against 47.05 ps |
-| Placed cells                         | about 121,000                         | 132,792 placed, 150,353 after trees, repair and ECO                |
-| Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 57.9% final; scene 57.7% placed, 62.1% final |
-| SLVT share at each level             | at most 32% (25% planned)             | channel 1.6%, scene 4.5%, top 0.2%                                 |
-| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.71%, scene 0.49%, top 1.17% (79.3 mW at TT on the workload, top and partitions) |
-| Outline                              | rectangle about 1.5:1, channels 10 um | 189.97 x 287.55 um, 1.514:1, spine 9.72 um                         |
-| DRC and LVS                          | clean                                 | pass at every level                                                |
+| Target                               | Specification                         | Measured (routed, extracted)                                                                                |
+|--------------------------------------|---------------------------------------|-------------------------------------------------------------------------------------------------------------|
+| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +22.4 ps, scene +8.6 ps, top +143.7 ps                                                              |
+| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +7.3 ps, scene +1.1 ps, top +10.2 ps                                                                |
+| APB clock                            | 10 ns, asynchronous                   | setup met in both modes at every level                                                                      |
+| Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                                                                   |
+| Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                                                                    |
+| Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                                                                     |
+| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in both modes at every level                                                                            |
+| Port skew (5% of the period)         | 47.05 ps at SS, TT and FF             | top 31.0 / 33.9 / 35.3 ps at SS / TT / FF; channel 19.6 ps; scene 28.4 ps                                   |
+| Placed cells                         | about 121,000                         | 132,796 placed, 146,221 after trees, repair and ECO (top 3,197 of its own)                                  |
+| Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 57.9% final; scene 57.7% placed, 62.1% final                                          |
+| SLVT share at each level             | at most 32% (25% planned)             | channel 1.6%, scene 4.5%, top 0.1%                                                                          |
+| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.71%, scene 0.49%, top 1.48% (79.0 mW at TT on the workload, top and partitions)                   |
+| Outline (frozen)                     | rectangle about 1.5:1, channels 10 um | 189.97 x 287.55 um (54,626 um2), 1.514:1, spine 9.72 um; scene 36.94 x 269.73 um, channel 126.58 x 69.12 um |
+| DRC and LVS                          | clean                                 | DRC 0 violations and LVS pass at every level                                                                |
 
 ## Sign-off verdicts
 
-Each level's verdict from its last whole `signoff run` is given below.
+Each level's verdict from the whole `signoff run --record` of the clean build is given below.
 
-| Level         | Verdict            | Open items                                                        | Run   |
-|---------------|--------------------|-------------------------------------------------------------------|-------|
-| `rte_channel` | SIGNOFF PASS       | none (27 checks pass)                                             | run 11 |
-| `rte_scene`   | SIGNOFF PASS       | none (27 checks pass)                                             | run 11 |
-| `rte_core`    | SIGNOFF OPEN       | clocks: port skew (28 checks pass)                                | run 12 |
+| Level         | Verdict            | Checks                       | Run    |
+|---------------|--------------------|------------------------------|--------|
+| `rte_channel` | SIGNOFF PASS       | 28 pass                      | run 15 |
+| `rte_scene`   | SIGNOFF PASS       | 28 pass                      | run 15 |
+| `rte_core`    | SIGNOFF PASS       | 29 pass                      | run 15 |
 
-The top's open item is port skew: its output alignment registers lie up to 88.3 ps after the
-mean clock arrival at SS (47.05 ps allowed). Its response path, which failed setup and slew in
-run 10, now passes (+56.2 ps of setup at SS).
+The project's own checks ran in the same run (`make checks`) on the final netlists, databases
+and extracted parasitics: scan shift through every chain passes at every level; the four-state
+reset simulation passes on the RTL, synthesized and final netlists of every level; the target
+check passes (utilization, SLVT share, outline, channels between partitions, layers, orientation,
+pin edges; insertion and skew are reported); flat timing of the top with all five partitions
+passes in both modes at SS, TT and FF (setup +8.6 ps at SS, hold +1.1 ps at FF, every loaded
+driver annotated). Its worst boundary paths are +12.0 ps of hold at FF and +172.1 ps of setup
+at SS.
 
-The project's own checks on the final netlists and databases of runs 11 and 12: scan shift
-through every chain passes at every level; the four-state reset simulation passes on RTL,
-synthesized and final netlists of every level; the target check passes (utilization, SLVT share,
-outline, channels between partitions, layers, orientation, pin edges; insertion and skew are
-reported). Flat timing of the top with all five partitions (both netlists and each level's SPEF)
-fails on hold at the reset input only: -35.1 ps of removal at FF from `core_rst_n` to the reset
-synchronizer in func (-9.8 ps at TT) and -46.2 ps of hold at FF from `core_rst_n` to
-`u_reset.core_sync_q` in shift (-23.7 ps at TT). Setup passes (+5.6 ps at SS), every boundary
-path passes (worst hold +1.9 ps at FF), and every loaded driver has parasitics. The input delay
-counts from the register nearest the mean clock arrival; in the flat netlist the arrival
-procedures that the SDC sources take that mean over the partitions' registers too, while at the
-top they leave the partitions out as macros; sign-off meets the same paths by +0.8 ps and +11.9 ps.
+The hand-off set of the base (`make handoff`: GDS, netlists, SPEF, LEF, Liberty at SS, TT and FF,
+stand-alone SDC of each mode read back in a clean timer session, outline DEF, pin table and the
+partitions' port budgets) was built from the databases of run 15, and its check passed on all
+47 files.
+
+The top's clock tree is the one designed in the specification's clock tree section: the output
+alignment registers are placed beside their pins, a trunk placed by script feeds nine register
+taps, and the partitions are balanced on their own mean clock arrival. Before its hold repair
+the tree step found 101 endpoints (worst -24.9 ps at SS, -21.1 ps at FF) against 896 in run 12;
+it inserted 162 hold buffers against 3,316, and the whole top holds 3,197 cells of its own
+against 7,329. `flow/port_balance.tcl` is removed.
 
 ## RTL freeze
 
@@ -77,28 +86,23 @@ revision at 56% and a 4.32 um strip for the stream inputs' port buffers west of 
 ## Status
 
 Closed: the block specification, the interface with its register map and collision outcomes,
-the design review with its fifteen findings, the reference model, the RTL of every level with
-eight scatterers, and the testbench. Its twelve runs pass on the RTL, and the mutant and coverage
-bars are met at every level. The registers run drives `DROPPED_TRIGGERS` to its limit of 65,535
-and checks that it holds there and clears. The final revision passes its bench at every level but
-has not been placed or routed.
+the design review with its nineteen findings (four of them from the review of the top's clock
+structure), the reference model, the RTL of every level with eight scatterers, and the
+testbench. Its twelve runs pass on the RTL, and the mutant and coverage bars are met at every
+level. The registers run drives `DROPPED_TRIGGERS` to its limit of 65,535 and checks that it
+holds there and clears. The outline, pins and macro placement of every level are frozen in
+`flow/frozen` and read back by the floorplan; in run 15 `scripts/compare_layouts.tcl` found each
+level's final database and its floorplan identical in outline, pins and macro placement. The
+top's port skew and the flat hold at the reset input, open after run 12, are closed by the
+designed clock trunk (records of runs 13 and 15).
 
 Open:
 
-- The top's port registers lie up to 88.3 ps from the mean clock arrival at SS (47.05 ps
-  allowed): its tree puts the east strip's leaves behind long wires from the root in the
-  south-west, and repair and legal placement move them after the tree step. The port balance
-  of `flow/port_balance.tcl` brought them to -15.4/+67.1 ps on placement estimates, but the tree
-  step then stopped on a segmentation fault of the timer at eight threads, so it is switched off
-  (record of run 12).
-- Flat timing fails on hold from the reset input `core_rst_n` at FF and TT (record of run 12 and
-  above).
-- The final revision passes its bench at every level. Its channel and scene are synthesized and
-  floorplanned in the frozen outline, and its scene netlist is proved equal to the base's, but
-  no level of it has been placed or routed (record of run 14).
+- The final revision is built by the make targets and checked by the sign-off configurations
+  with their `[frozen]` tables, but none of its levels has been placed or routed (record of run
+  14), so the comparison of both revisions and their release runs have not been made.
 - Eight mutants survive, listed below. None changes a port or a register, so the bench cannot
   catch them.
-- Every open sign-off item stands in `signoff/pending` with its figure.
 
 ### Mutant survivors
 
