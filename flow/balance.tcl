@@ -182,8 +182,11 @@ for {set round 0} {1} {incr round} {
 # Partitions to the top's mean
 # ----------------------------------------------------------------------------
 
-# An early partition gets a step on its own branch. A late one delays the
-# top's whole trunk instead, ahead of its root.
+# An early partition gets a step on its own branch. One that is late by more
+# than the tolerance delays the top's whole trunk instead, ahead of its root.
+# A partition late by less is left there: a trunk step makes every partition
+# early by a whole step, and stepping them back returns them to the same
+# leads, so a lead between half a step and the tolerance would cycle.
 for {set round 0} {1} {incr round} {
   lassign [tap_arrivals] own means counts
   set rows [partition_leads [dict get $own SS] SS]
@@ -193,7 +196,7 @@ for {set round 0} {1} {incr round} {
   if {$round == 20} {
     break
   }
-  if {$late > $half_step} {
+  if {$late > $tolerance} {
     add_step clock_trunk_root/A
     continue
   }
