@@ -719,12 +719,16 @@ and gets one buffer from the port buffer. The channels' clock pins lie near the 
 channel on the spine side. A channel root on the spine midway between the pins of channels 1
 and 2 feeds one buffer midway between the pins of channels 0 and 1 and one midway between
 those of channels 2 and 3, and each of these drives its two channels. A partition is balanced
-when its pin arrival plus its own mean arrival lies within 8 ps (half a step) of the mean
-arrival at the top's registers, and the flow fails beyond 15 ps. The mean arrival over all the
+when its pin arrival plus its own mean arrival lies no more than 8 ps (half a step) before the
+mean arrival at the top's registers and no more than 15 ps after it, and the flow fails beyond
+15 ps either way. The mean arrival over all the
 registers of the flat netlist then lies within a few picoseconds of the top's, and the port
 delays that count from it mean the same in the flat netlist as at the top. An early partition
-gets one ``BUFx4`` more between its feed and its pin at a time, and a late one delays the
-top's whole trunk ahead of its root. ``apb_pclk`` has its own small tree in the APB region.
+gets one ``BUFx4`` more between its feed and its pin at a time, and one later than 15 ps delays
+the top's whole trunk ahead of its root. A partition between 8 and 15 ps late is left there: a
+trunk step makes every partition early by a whole step, and stepping them back returns them to
+the same leads, so the rounds would not end. The final revision's channels stand there, about
+11 ps after the top's registers at SS. ``apb_pclk`` has its own small tree in the APB region.
 
 
 13 Power grid and IR drop

@@ -235,6 +235,90 @@ if {$late > $tolerance || $early < -$tolerance} {
 }
 
 # ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock arrival of the top's registers, at every corner. The
+# synchronizer of core_rst_n hangs on the APB tap's ungated branch, about
+# 30 ps before the gated registers that set that tap's mean. A register on a
+# port path that lies more than the limit less half a step before the mean
+# at SS or FF gets a step ahead of its clock pin; one within that is left
+# alone, since a step could only move it further from the mean. Scan ports
+# are left out: their paths are timed in shift mode only.
+set clock_period_ps [expr {[[sta::find_clock core_clk] period] * 1e12}]
+set port_limit_ps   [expr {0.05 * $clock_period_ps - $half_step}]
+
+proc port_path_registers {} {
+  global block
+  set found [dict create]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || $name in {core_clk apb_pclk}} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set cells [all_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set cells [all_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      dict set found [$inst getName] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# The arrival of core_clk at a register's clock pin; empty for a register
+# on apb_pclk alone
+proc core_arrival_ps {pin corner} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times core_clk $corner]} {
+    return ""
+  }
+  return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+
+set port_registers [port_path_registers]
+set port_stepped 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  foreach corner {SS FF} {
+    set mean($corner) [mean_clock_arrival core_clk $corner]
+  }
+  foreach name $port_registers {
+    foreach corner {SS FF} {
+      set arrival [core_arrival_ps $name/CLK $corner]
+      if {$arrival ne "" && $arrival - $mean($corner) < -$port_limit_ps} {
+        lappend early $name
+        break
+      }
+    }
+  }
+  puts [format "Port registers: %d, mean %.1f ps at SS and %.1f ps at FF, more than %.1f ps early: %s" \
+    [llength $port_registers] $mean(SS) $mean(FF) $port_limit_ps $early]
+  if {![llength $early]} {
+    break
+  }
+  foreach name $early {
+    add_step $name/CLK
+    incr port_stepped
+  }
+}
+
+set handle [open $build_dir/cts_balance.txt a]
+puts $handle ""
+puts $handle [format "port registers: %d, stepped: %d (limit %.1f ps before the mean)" \
+  [llength $port_registers] $port_stepped $port_limit_ps]
+close $handle
+
+# ----------------------------------------------------------------------------
 # Scan enable into the partitions
 # ----------------------------------------------------------------------------
 
