@@ -258,11 +258,17 @@ proc port_path_registers {} {
       continue
     }
     if {[get_property $port direction] eq "input"} {
-      set cells [all_fanout -from $port -endpoints_only -only_cells]
+      set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+      set side endpoint
     } else {
-      set cells [all_fanin -to $port -startpoints_only -only_cells]
+      set ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+      set side startpoint
     }
-    foreach cell $cells {
+    foreach end $ends {
+      set cell [[get_property $end $side] instance]
+      if {$cell eq "NULL" || $cell eq ""} {
+        continue
+      }
       set inst [sta::sta_to_db_inst $cell]
       if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
         continue
