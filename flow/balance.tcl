@@ -296,19 +296,19 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set early {}
   foreach corner {SS FF} {
-    set mean($corner) [mean_clock_arrival core_clk $corner]
+    set port_mean($corner) [mean_clock_arrival core_clk $corner]
   }
   foreach name $port_registers {
     foreach corner {SS FF} {
       set arrival [core_arrival_ps $name/CLK $corner]
-      if {$arrival ne "" && $arrival - $mean($corner) < -$port_limit_ps} {
+      if {$arrival ne "" && $arrival - $port_mean($corner) < -$port_limit_ps} {
         lappend early $name
         break
       }
     }
   }
   puts [format "Port registers: %d, mean %.1f ps at SS and %.1f ps at FF, more than %.1f ps early: %s" \
-    [llength $port_registers] $mean(SS) $mean(FF) $port_limit_ps $early]
+    [llength $port_registers] $port_mean(SS) $port_mean(FF) $port_limit_ps $early]
   if {![llength $early]} {
     break
   }
