@@ -728,7 +728,18 @@ gets one ``BUFx4`` more between its feed and its pin at a time, and one later th
 the top's whole trunk ahead of its root. A partition between 8 and 15 ps late is left there: a
 trunk step makes every partition early by a whole step, and stepping them back returns them to
 the same leads, so the rounds would not end. The final revision's channels stand there, about
-11 ps after the top's registers at SS. ``apb_pclk`` has its own small tree in the APB region.
+11 ps after the top's registers at SS.
+
+Sign-off holds every register on a port path within 5% of the period (47.05 ps) of the mean
+clock arrival of the top's registers at every corner. The synchronizer of ``core_rst_n`` hangs
+on the APB tap's ungated branch, about 30 ps before the gated registers that set that tap's
+mean. In the base it lies 31 to 35 ps before the mean. In the final revision's top, built
+without a change, it lay 49 ps before the mean at every corner (the mean 11.5 ps later and the
+synchronizer 6.6 ps earlier at SS), so the final revision's flow, patched by the final
+revision's patch set, gives each of its two registers one ``BUFx4`` ahead of its clock pin after
+the partitions are balanced. The clock tree's estimates at that step put the synchronizer 81 ps
+early in both revisions and so cannot tell them apart, which is why the step is named for the
+final revision and not decided from a measured lead. ``apb_pclk`` has its own small tree in the APB region.
 
 
 13 Power grid and IR drop
