@@ -243,11 +243,15 @@ shift and also enables every clock gate. ``test_mode`` bypasses both reset synch
 7 Status
 ========
 
-The base passed sign-off at every level in one build from a clean checkout (run 15): SIGNOFF PASS
-at ``rte_channel``, ``rte_scene`` and ``rte_core``, with the project's own checks passing, flat
-timing of the top with its partitions among them. The final revision is built by its own make
-targets in the same frozen outline, pins and macro placement and has its own sign-off
-configurations, but none of its levels has been placed or routed yet. The block as delivered in
-both revisions is signed off only when the final revision passes too and the comparison of the
-two shows identical outline, pins and macro placement. The base's hand-off views listed above were
-built from the databases of run 15, and every stand-alone SDC was read back clean.
+The base passed sign-off at every level in one build from a clean checkout (run 15), with the
+project's own checks passing, flat timing of the top with its partitions among them, and
+``signoff run --release`` passed at every level. The final revision was built in the same
+frozen outline, pins and macro placement from the base's signed-off databases (run 16), and
+``make compare`` found both revisions identical in outline, pins and macro and partition
+placement at every level. The final revision's scene is the base's layout, carried over after a
+proof that its netlist equals the base's. Flat timing of the final revision's top with its
+partitions misses hold by 1.1 ps at FF on one path from the scene into the top, which the top
+met on the partitions' views; until an ECO on the top repairs it, the final revision is not
+released. The sign-off verdicts of each level are listed in the README. The hand-off set of
+each revision listed above was built from those databases (``make handoff``, ``make
+handoff-drop``), and every stand-alone SDC was read back clean.

@@ -737,8 +737,9 @@ mean. In the base it lies 31 to 35 ps before the mean. In the final revision's t
 without a change, it lay 49 ps before the mean at every corner (the mean 11.5 ps later and the
 synchronizer 6.6 ps earlier at SS), so the final revision's flow, patched by the final
 revision's patch set, gives each of its two registers one ``BUFx4`` ahead of its clock pin after
-the partitions are balanced. The clock tree's estimates at that step put the synchronizer 81 ps
-early in both revisions and so cannot tell them apart, which is why the step is named for the
+the partitions are balanced. Estimates before routing cannot tell the revisions apart: a rule in
+the balance step that measured the lead flagged the pair in neither, and a placement estimate on
+each tree step's database put it about 81 ps early in both. The step is therefore named for the
 final revision and not decided from a measured lead. ``apb_pclk`` has its own small tree in the APB region.
 
 

@@ -37,4 +37,7 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 15     2026-12-21  rte_channel  GDS, sign-off   +22.4      0         +7.3      0         0      31,161      ``clean_build.rst``
 15     2026-12-21  rte_scene    GDS, sign-off   +8.6       0         +1.1      0         0      18,380      ``clean_build.rst``
 15     2026-12-21  rte_core     GDS, sign-off   +143.7     0         +10.2     0         0      3,197 own   ``clean_build.rst``
+16     2026-12-21  rte_channel  GDS, sign-off   +31.6      0         +6.2      0         0      32,591      ``drop_build.rst``
+16     2026-12-21  rte_scene    GDS, carried    +8.6       0         +1.1      0         0      18,380      ``drop_build.rst``
+16     2026-12-21  rte_core     GDS, sign-off   +82.6      0         +5.3      0         0      3,216 own   ``drop_build.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================

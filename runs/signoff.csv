@@ -14,6 +14,21 @@ rte_channel-base,setup_slack_ns,0.022446
 rte_channel-base,synth_cells,28671
 rte_channel-base,timed_endpoints,18522
 rte_channel-base,wire_length_um,128771
+rte_channel-drop,bench_latency_cycles,36
+rte_channel-drop,bench_latency_spread_cycles,0
+rte_channel-drop,bench_samples_per_cycle,1
+rte_channel-drop,cell_area_um2,4604.31
+rte_channel-drop,core_area_um2,8330.9
+rte_channel-drop,die_area_um2,8748.93
+rte_channel-drop,excepted_endpoints,0
+rte_channel-drop,exceptions,1
+rte_channel-drop,hold_slack_ns,0.006158
+rte_channel-drop,period_ns,0.941
+rte_channel-drop,power_mw,13.1145
+rte_channel-drop,setup_slack_ns,0.031595
+rte_channel-drop,synth_cells,29727
+rte_channel-drop,timed_endpoints,19022
+rte_channel-drop,wire_length_um,134563
 rte_core-base,bench_latency_cycles,36
 rte_core-base,bench_latency_spread_cycles,0
 rte_core-base,bench_samples_per_cycle,1
@@ -30,6 +45,22 @@ rte_core-base,setup_slack_ns,0.143689
 rte_core-base,synth_cells,2066
 rte_core-base,timed_endpoints,6935
 rte_core-base,wire_length_um,88017.5
+rte_core-drop,bench_latency_cycles,36
+rte_core-drop,bench_latency_spread_cycles,0
+rte_core-drop,bench_samples_per_cycle,1
+rte_core-drop,cell_area_um2,573.752
+rte_core-drop,core_area_um2,52582.2
+rte_core-drop,die_area_um2,54626.4
+rte_core-drop,excepted_endpoints,328
+rte_core-drop,exceptions,11
+rte_core-drop,hold_slack_ns,0.005336
+rte_core-drop,max_delays_ns,0.941
+rte_core-drop,period_ns,0.941
+rte_core-drop,power_mw,78.7989
+rte_core-drop,setup_slack_ns,0.08258
+rte_core-drop,synth_cells,2066
+rte_core-drop,timed_endpoints,7031
+rte_core-drop,wire_length_um,87962.9
 rte_scene-base,bench_latency_cycles,36
 rte_scene-base,bench_latency_spread_cycles,0
 rte_scene-base,bench_samples_per_cycle,1
@@ -45,3 +76,18 @@ rte_scene-base,setup_slack_ns,0.008584
 rte_scene-base,synth_cells,13117
 rte_scene-base,timed_endpoints,21548
 rte_scene-base,wire_length_um,144313
+rte_scene-drop,bench_latency_cycles,36
+rte_scene-drop,bench_latency_spread_cycles,0
+rte_scene-drop,bench_samples_per_cycle,1
+rte_scene-drop,cell_area_um2,2909.44
+rte_scene-drop,core_area_um2,9305.01
+rte_scene-drop,die_area_um2,9962.75
+rte_scene-drop,excepted_endpoints,0
+rte_scene-drop,exceptions,1
+rte_scene-drop,hold_slack_ns,0.001077
+rte_scene-drop,period_ns,0.941
+rte_scene-drop,power_mw,23.3549
+rte_scene-drop,setup_slack_ns,0.008584
+rte_scene-drop,synth_cells,13117
+rte_scene-drop,timed_endpoints,21548
+rte_scene-drop,wire_length_um,144313

@@ -5,74 +5,132 @@ ASAP7 at 1.0625 GHz. It turns the radar's transmit signal (12-bit I/Q, one sampl
 the delayed, Doppler-shifted and steered echoes of eight scatterers on eight receive
 antennas, with scenes loaded over APB3 and stepped by the chirp trigger. The core has three
 levels: the top `rte_core`, one scene partition `rte_scene` and four channel partitions
-`rte_channel`.
+`rte_channel`. It is delivered in two revisions in the same outline, pins and macro placement:
+the azimuth-only base, and the final revision, which adds elevation steering and is built from
+the base's sources by the patch set in `eco/drop`.
 
-![Routed top level with the scene partition and four channel partitions, top cells coloured by unit](runs/rte_core_final.png)
+![Routed top level of the final revision with the scene partition and four channel partitions, top cells coloured by unit](runs/rte_core_drop_final.png)
 
-The picture shows the routed top level of the clean build (run 15 in `runs/index.rst`), with the
-partitions as blocks and the top's cells coloured by unit. The partitions' own pictures are `runs/rte_scene_final.png` and
-`runs/rte_channel_final.png`.
+The picture shows the routed top level of the final revision (run 16 in `runs/index.rst`), with
+the partitions as blocks and the top's cells coloured by unit. The base's top is
+`runs/rte_core_final.png` (run 15). The partitions' pictures are `runs/rte_channel_final.png`
+and `runs/rte_channel_drop_final.png` for the channel of each revision, and
+`runs/rte_scene_final.png` for the scene, whose layout both revisions share.
 
-**The base is signed off.** One `make -j3 signoff` from a clean checkout (run 15) gave SIGNOFF
-PASS at `rte_channel`, `rte_scene` and `rte_core`, and the project's own checks passed on it. The
-final revision has not been placed or routed, so the block as delivered in both revisions is not
-yet signed off.
+**The base is signed off and released; the final revision passes sign-off but one own check
+misses.** `signoff run --record` gave SIGNOFF PASS at `rte_channel`, `rte_scene` and `rte_core`
+of the base (run 15) and SIGNOFF PASS at every level of the final revision (run 16), and
+`scripts/compare_layouts.tcl` found both revisions identical in outline, pins and macro and
+partition placement at every level. The project's own checks passed on the base; on the final
+revision, flat timing of the top with its partitions misses hold by 1.1 ps at FF on one path
+from the scene into the top (FLAT TIMING FAIL), while scan, reset and targets pass. `signoff
+run --release` gave SIGNOFF PASS at every level of the base and SIGNOFF PASS at the channel and the scene (the top's release run had not finished when this commit was made) of the final
+revision.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. The base is released with it; the final
+revision is delivered with it but is not released while its flat timing misses (Status). The
+figures come from two builds in one clone and one build folder:
+
+- Run 15, the base: one `make -j3 signoff` from a clean checkout at commit `a9fe537`, 6 h 40 min
+  on a machine shared with trial runs. The base's stage inputs (RTL, constraints, frozen
+  floorplans, flow scripts) are the same at the release commit: a make at commits `7d018de`,
+  `925efb3` and `f173e7d` ran the top's tree step again (its stamp lists
+  `flow/balance.tcl`, edited and restored in between) and each time wrote a `cts.odb` with the
+  MD5 sum of run 15, so no later stage ran.
+- Run 16, the final revision: built by the same Makefile's targets (`drop-gds-rte_channel`,
+  `drop-scene`, `drop-gds-rte_core`, `signoff-drop-rte_channel`, `signoff-drop-rte_scene`, the
+  top's sign-off run and `make -C build/drop checks`) in that build folder, since each
+  `[frozen]` table starts from the base's signed-off databases. The channel and scene ran at
+  `7d018de`, the top at `f173e7d`.
+
+One `make signoff` of both revisions from a clean checkout was not run in one piece: the base's
+part took 6 h 40 min (run 15), and the final revision's part about 4 h in run 16
+(channel 1 h 42 min, top 1 h 1 min, its sign-off run 76 min, checks about 45 min).
+A whole run is estimated at about nine hours on this machine with `-j3`, since the final
+revision's channel runs beside the base's scene and top; that estimate is not a measurement.
+
+`signoff run --release` (each in a folder of its own, after the recorded runs):
+
+| Level         | Base                          | Final revision                |
+|---------------|-------------------------------|-------------------------------|
+| `rte_channel` | SIGNOFF PASS, 29 checks       | SIGNOFF PASS, 30 checks       |
+| `rte_scene`   | SIGNOFF PASS, 29 checks       | SIGNOFF PASS, 30 checks       |
+| `rte_core`    | SIGNOFF PASS, 30 checks       | not finished when this commit was made |
+
+The base's release runs were made at commit `7d018de` on run 15's databases, the final
+revision's partitions at `925efb3` and its top at `f173e7d`, on run 16's. The final
+revision's runs count `frozen` among their checks, which the base's configurations do not have.
+
+Hand-off: `make handoff` and `make handoff-drop` built the set of each revision (GDS, netlist,
+SPEF at SS, TT and FF, LEF, Liberty at SS, TT and FF, stand-alone SDC of each mode read back in
+a clean timer session, outline DEF, pin table, and the partitions' port budgets). The checks
+passed on all 47 files of each revision (HANDOFF CHECK PASS: 47 of 47 in build/handoff/base and in build/handoff/drop; each of the six SDC read-backs and three pin read-backs of each revision passed).
 
 ## Targets and results
 
-The targets of the specification are listed below with the measured results. Figures marked RTL
-come from the testbench on the RTL (`+test=workload`). The others come from the whole sign-off
-runs of the clean build (run 15 in `runs/index.rst`, `make -j3 signoff` from a clean checkout of
-commit `a9fe537`), on extracted parasitics, except the placed cell counts and
-utilizations, which the flow reports.
+The targets of the specification are listed below with the measured results of both
+revisions, base first. Figures marked RTL come from the testbench on the RTL
+(`+test=workload`); the final revision's bench gives the same three figures in its sign-off
+runs. The others come from the whole recorded sign-off runs, run 15 for the base and run 16 for
+the final revision, on extracted parasitics, except the utilizations, which the flow reports
+and the own target check repeats.
 
-| Target                               | Specification                         | Measured (routed, extracted)                                                                                |
-|--------------------------------------|---------------------------------------|-------------------------------------------------------------------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +22.4 ps, scene +8.6 ps, top +143.7 ps                                                              |
-| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +7.3 ps, scene +1.1 ps, top +10.2 ps                                                                |
-| APB clock                            | 10 ns, asynchronous                   | setup met in both modes at every level                                                                      |
-| Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                                                                   |
-| Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                                                                    |
-| Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                                                                     |
-| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in both modes at every level                                                                            |
-| Port skew (5% of the period)         | 47.05 ps at SS, TT and FF             | top 31.0 / 33.9 / 35.3 ps at SS / TT / FF; channel 19.6 ps; scene 28.4 ps                                   |
-| Placed cells                         | about 121,000                         | 132,796 placed, 146,221 after trees, repair and ECO (top 3,197 of its own)                                  |
-| Utilization, both partitions         | 56% with the final revision           | channel 55.3% placed, 57.9% final; scene 57.7% placed, 62.1% final                                          |
-| SLVT share at each level             | at most 32% (25% planned)             | channel 1.6%, scene 4.5%, top 0.1%                                                                          |
-| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.71%, scene 0.49%, top 1.48% (79.0 mW at TT on the workload, top and partitions)                   |
-| Outline (frozen)                     | rectangle about 1.5:1, channels 10 um | 189.97 x 287.55 um (54,626 um2), 1.514:1, spine 9.72 um; scene 36.94 x 269.73 um, channel 126.58 x 69.12 um |
-| DRC and LVS                          | clean                                 | DRC 0 violations and LVS pass at every level                                                                |
+| Target                               | Specification                         | Base (run 15)                                             | Final revision (run 16)                                   |
+|--------------------------------------|---------------------------------------|-----------------------------------------------------------|-----------------------------------------------------------|
+| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +22.4 ps, scene +8.6 ps, top +143.7 ps            | channel +31.6 ps, scene +8.6 ps, top +82.6 ps            |
+| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +7.3 ps, scene +1.1 ps, top +10.2 ps              | channel +6.2 ps, scene +1.1 ps, top +5.3 ps              |
+| APB clock                            | 10 ns, asynchronous                   | met in both modes at every level                          | met in both modes at every level                          |
+| Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                 | 1.0                                                       |
+| Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                  | 36                                                        |
+| Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                   | 0                                                         |
+| Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in both modes at every level                          | met in both modes at every level                          |
+| Port skew (5% of the period)         | 47.05 ps at SS, TT and FF             | top 31.0 / 33.9 / 35.3 ps; channel 18.4; scene 28.4       | top 28.0 / 28.5 / 32.3 ps; channel 12.3; scene 28.4       |
+| Placed cells                         | about 121,000                         | 146,221 after trees, repair and ECO (top 3,197 own)       | 151,960 after trees, repair and ECO (top 3,216 own)                         |
+| Utilization, both partitions         | 56% with the final revision           | channel 57.9%, scene 62.1% final                          | channel 57.2% placed, 60.1% final; scene 62.1% final     |
+| SLVT share at each level             | at most 32% (25% planned)             | channel 1.6%, scene 4.5%, top 0.1%                        | channel 1.7%, scene 4.5%, top 0.1%                        |
+| Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.71%, scene 0.49%, top 1.48% (79.0 mW)           | channel 0.47%, scene 0.49%, top 1.48% (78.8 mW)             |
+| Outline (frozen)                     | rectangle about 1.5:1, channels 10 um | 189.97 x 287.55 um (54,626 um2), 1.514:1, spine 9.72 um   | the same, compared at every level                         |
+| DRC and LVS                          | clean                                 | DRC 0 and LVS pass at every level                         | DRC 0 and LVS pass at every level                         |
+
+The base channel's port skew was given as 19.6 ps in earlier versions of this file; run 15's
+report gives 18.4 ps at SS. The channel's utilization with the final revision is 57.2% after
+placement against the specification's starting figure of 56%, and 60.1% once the tree, hold
+buffers and ECO are in; the scene's netlist and layout are the base's.
 
 ## Sign-off verdicts
 
-Each level's verdict from the whole `signoff run --record` of the clean build is given below.
+| Level         | Base (run 15)               | Final revision (run 16)       |
+|---------------|-----------------------------|-------------------------------|
+| `rte_channel` | SIGNOFF PASS, 28 checks     | SIGNOFF PASS, 29 checks       |
+| `rte_scene`   | SIGNOFF PASS, 28 checks     | SIGNOFF PASS, 29 checks       |
+| `rte_core`    | SIGNOFF PASS, 29 checks     | SIGNOFF PASS, 30 checks |
 
-| Level         | Verdict            | Checks                       | Run    |
-|---------------|--------------------|------------------------------|--------|
-| `rte_channel` | SIGNOFF PASS       | 28 pass                      | run 15 |
-| `rte_scene`   | SIGNOFF PASS       | 28 pass                      | run 15 |
-| `rte_core`    | SIGNOFF PASS       | 29 pass                      | run 15 |
+The final revision's runs add the `frozen` check: each layout keeps the ports, pin shapes, pin
+order and outline of the base's signed-off database (the scene's table starts from the base's
+DEF, since its layout is the base's). The final revision's channel was placed and routed
+again in the frozen outline (5,010 cells added, 3,580 removed against the base's layout); the
+scene was carried over after `make drop-scene-equiv` proved its netlist equal to the base's
+(16,832 of 16,832 points); the top was built again on the final revision's partition views.
 
-The project's own checks ran in the same run (`make checks`) on the final netlists, databases
-and extracted parasitics: scan shift through every chain passes at every level; the four-state
-reset simulation passes on the RTL, synthesized and final netlists of every level; the target
-check passes (utilization, SLVT share, outline, channels between partitions, layers, orientation,
-pin edges; insertion and skew are reported); flat timing of the top with all five partitions
-passes in both modes at SS, TT and FF (setup +8.6 ps at SS, hold +1.1 ps at FF, every loaded
-driver annotated). Its worst boundary paths are +12.0 ps of hold at FF and +172.1 ps of setup
-at SS.
+The project's own checks: scan shift through every chain at every level, the four-state
+reset simulation on the RTL, synthesized and final netlists of every level, and the target
+check pass on both revisions. Flat timing of the top with all five partitions, in both modes at
+SS, TT and FF, passes on the base (setup +8.6 ps at SS, hold +1.1 ps at FF; run 15) and fails on
+the final revision: setup +8.6 ps at SS, hold -1.1 ps at FF on the path from the scene's
+`rec_index[3]` to the top's `channel_rec_index[11]` register (run 16).
 
-The hand-off set of the base (`make handoff`: GDS, netlists, SPEF, LEF, Liberty at SS, TT and FF,
-stand-alone SDC of each mode read back in a clean timer session, outline DEF, pin table and the
-partitions' port budgets) was built from the databases of run 15, and its check passed on all
-47 files.
+`make compare` found each level's final databases of both revisions identical in die and core
+outline, every signal and supply pin (name, layer, shape, edge) and every macro and partition
+instance (master, origin, orientation): 262 pins and 1 SRAM in the channel, 231 pins and 4 SRAMs
+in the scene, 367 pins and 5 partitions at the top (run 16; LAYOUT COMPARISON PASS at each
+level).
 
-The top's clock tree is the one designed in the specification's clock tree section: the output
-alignment registers are placed beside their pins, a trunk placed by script feeds nine register
-taps, and the partitions are balanced on their own mean clock arrival. Before its hold repair
-the tree step found 101 endpoints (worst -24.9 ps at SS, -21.1 ps at FF) against 896 in run 12;
-it inserted 162 hold buffers against 3,316, and the whole top holds 3,197 cells of its own
-against 7,329. `flow/port_balance.tcl` is removed.
+The top's clock tree is the one designed in the specification's clock tree section. In the
+final revision the channels stand 10.9 ps after the top's registers at SS (the base's 7.6 ps),
+and the final revision's flow gives the core reset synchronizer one step ahead of each of its
+two registers (`eco/drop/flow.patch`; run 16 record, section 3).
 
 ## RTL freeze
 
@@ -85,22 +143,30 @@ revision at 56% and a 4.32 um strip for the stream inputs' port buffers west of 
 
 ## Status
 
-Closed: the block specification, the interface with its register map and collision outcomes,
-the design review with its nineteen findings (four of them from the review of the top's clock
-structure), the reference model, the RTL of every level with eight scatterers, and the
-testbench. Its twelve runs pass on the RTL, and the mutant and coverage bars are met at every
-level. The registers run drives `DROPPED_TRIGGERS` to its limit of 65,535 and checks that it
-holds there and clears. The outline, pins and macro placement of every level are frozen in
-`flow/frozen` and read back by the floorplan; in run 15 `scripts/compare_layouts.tcl` found each
-level's final database and its floorplan identical in outline, pins and macro placement. The
-top's port skew and the flat hold at the reset input, open after run 12, are closed by the
-designed clock trunk (records of runs 13 and 15).
+Closed: the block specification, the interface with its register map and
+collision outcomes, the design review with its nineteen findings, the reference model, the RTL
+of every level with eight scatterers, the testbench (its twelve runs pass on the RTL, and the
+mutant and coverage bars are met at every level), the layout and sign-off of every level of both
+revisions, the comparison of the revisions, the hand-off set of each revision, and the release
+runs of the base. The
+outline, pins and macro placement of every level are frozen in `flow/frozen` and read back by
+the floorplan of both revisions. The registers run drives `DROPPED_TRIGGERS` to its limit of
+65,535 and checks that it holds there and clears.
 
 Open:
 
-- The final revision is built by the make targets and checked by the sign-off configurations
-  with their `[frozen]` tables, but none of its levels has been placed or routed (record of run
-  14), so the comparison of both revisions and their release runs have not been made.
+- Flat timing of the final revision's top with its partitions misses hold by 1.1 ps at FF (func
+  and shift) on one path, `u_scene/rec_index[3]` to the top's `channel_rec_index[11]` register
+  (run 16 record, section 5). The top met it on the partitions' views. The repair, a hold buffer
+  on that input by ECO on the routed top and a new sign-off run, was not made, so the final
+  revision is not released.
+- One `make signoff` of both revisions from a clean checkout was not run in one piece (Release
+  1.0 above): the base's part ran as run 15, the final revision's part as run 16 in the same
+  build folder.
+- The final revision's top differs from the base's flow by one patch, `eco/drop/flow.patch`,
+  which names the two registers of the core reset synchronizer for a clock step. A rule that
+  decided the step from a measured lead was tried and could not tell the revisions apart on
+  estimates before routing (run 16 record, section 3).
 - Eight mutants survive, listed below. None changes a port or a register, so the bench cannot
   catch them.
 
