@@ -190,7 +190,7 @@ the routed top, with a new sign-off run, which did not fit in this run.
     rte_core (base)     SIGNOFF PASS rte_core-base: 30 passed         commit 7d018de
     rte_channel (drop)  SIGNOFF PASS rte_channel-drop: 30 passed      commit 925efb3, run 16 databases
     rte_scene (drop)    SIGNOFF PASS rte_scene-drop: 30 passed        commit 925efb3
-    rte_core (drop)     not finished when the release was landed (its DRC was at 57 of 111 windows at 11:26)   commit f173e7d
+    rte_core (drop)     not finished when this record was written (its DRC was at 57 of 111 windows at 11:26)   commit f173e7d
 
 A release run counts the ``record`` check, which compares its figures with ``runs/signoff.csv``;
 ``--release`` and ``--record`` can't be given together (``SIGNOFF ERROR: CI and releases

@@ -42,7 +42,7 @@ figures come from two builds in one clone and one build folder:
 - Run 16, the final revision: built by the same Makefile's targets (`drop-gds-rte_channel`,
   `drop-scene`, `drop-gds-rte_core`, `signoff-drop-rte_channel`, `signoff-drop-rte_scene`, the
   top's sign-off run and `make -C build/drop checks`) in that build folder, since each
-  `[frozen]` table starts from the base's signed-off databases. The channel and scene ran at
+  `[frozen]` table starts from the base's signed-off databases. The channel and scene were built at
   `7d018de`, the top at `f173e7d`.
 
 One `make signoff` of both revisions from a clean checkout was not run in one piece: the base's
