@@ -37,6 +37,15 @@ all: gds images
 # Flow stages of each level
 # ----------------------------------------------------------------------------
 
+# The top's hold repair against flat timing (flow/flat_hold.tcl), a third
+# round on the routed database after the two on the views. The base's top
+# meets hold in flat timing without it; the final revision's patches set it.
+FLAT_HOLD_ECO := no
+
+# The second ECO round writes eco.odb, or eco_views.odb where the flat hold
+# round follows it and writes eco.odb
+eco_round2 = $(if $(and $(filter rte_core,$(1)),$(filter yes,$(FLAT_HOLD_ECO))),eco_views,eco)
+
 # Each stage reruns when the content of its inputs changes; a stamp holds
 # their hash and keeps its date while they stay the same
 define level_rules
@@ -91,11 +100,11 @@ $(BUILD)/$(1)/eco1.stamp: $(BUILD)/$(1)/drt.odb $(3) FORCE
 $(BUILD)/$(1)/eco1.odb: $(BUILD)/$(1)/eco1.stamp
 	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) ECO_INPUT=drt ECO_OUTPUT=eco1 $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/eco1.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco1.log; false)
 
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/eco1.odb $(3) FORCE
+$(BUILD)/$(1)/$(call eco_round2,$(1)).stamp: $(BUILD)/$(1)/eco1.odb $(3) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/eco1.odb $(3) $(ECO_SCRIPTS) $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
-	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) ECO_INPUT=eco1 ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco.log; false)
+$(BUILD)/$(1)/$(call eco_round2,$(1)).odb: $(BUILD)/$(1)/$(call eco_round2,$(1)).stamp
+	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) ECO_INPUT=eco1 ECO_OUTPUT=$(call eco_round2,$(1)) $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/$(call eco_round2,$(1)).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(call eco_round2,$(1)).log; false)
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(3) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/eco.odb $(3) flow/finish.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
@@ -147,6 +156,20 @@ PLACED_VIEWS   := $(foreach level,$(PARTITIONS),$(BUILD)/placed/$(level)/$(level
 $(eval $(call level_rules,rte_channel,,,))
 $(eval $(call level_rules,rte_scene,,,))
 $(eval $(call level_rules,rte_core,$(PARTITION_LEFS),$(PARTITION_LIBS) $(PARTITION_CLOCKS),$(PARTITION_GDS),flow/clock_trunk.tcl flow/balance.tcl flow/scan_enable.tcl))
+
+# The flat hold round reads the partitions' routed netlists and parasitics
+ifeq ($(FLAT_HOLD_ECO),yes)
+FLAT_HOLD_INPUTS := flow/flat_hold.tcl scripts/flat_timing.tcl constraints/rte_core_shift.sdc \
+  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+
+$(BUILD)/rte_core/eco.stamp: $(BUILD)/rte_core/eco_views.odb $(PARTITION_LIBS) $(PARTITION_CLOCKS) $(FLAT_HOLD_INPUTS) FORCE
+	@$(STAMP) $@ $(BUILD)/rte_core/eco_views.odb $(PARTITION_LIBS) $(PARTITION_CLOCKS) $(FLAT_HOLD_INPUTS) \
+	  $(ECO_SCRIPTS) $(STAGE_SCRIPTS) constraints/rte_core_func.sdc
+
+$(BUILD)/rte_core/eco.odb: $(BUILD)/rte_core/eco.stamp
+	NUM_CORES=$(THREADS_rte_core) LEVEL=rte_core ECO_INPUT=eco_views ECO_OUTPUT=eco $(OPENROAD) flow/flat_hold.tcl \
+	  > $(BUILD)/rte_core/flat_hold.log 2>&1 || (tail -20 $(BUILD)/rte_core/flat_hold.log; false)
+endif
 
 # One corner a session, or every model gets the slow clock-to-output
 define abstract_rules

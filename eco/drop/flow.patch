@@ -1,4 +1,5 @@
-Final revision: one clock step ahead of each register of the core reset synchronizer at the top
+Final revision: one clock step ahead of each register of the core reset synchronizer at the top, and the
+top's hold round against flat timing (FLAT_HOLD_ECO)
 
 --- a/flow/balance.tcl
 +++ b/flow/balance.tcl
@@ -25,3 +26,15 @@ Final revision: one clock step ahead of each register of the core reset synchron
  # Scan enable into the partitions
  # ----------------------------------------------------------------------------
  
+
+--- a/Makefile
++++ b/Makefile
+@@ -40,7 +40,7 @@
+ # The top's hold repair against flat timing (flow/flat_hold.tcl), a third
+ # round on the routed database after the two on the views. The base's top
+ # meets hold in flat timing without it; the final revision's patches set it.
+-FLAT_HOLD_ECO := no
++FLAT_HOLD_ECO := yes
+ 
+ # The second ECO round writes eco.odb, or eco_views.odb where the flat hold
+ # round follows it and writes eco.odb
