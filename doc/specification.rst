@@ -837,6 +837,19 @@ because the carried database is a copy of the base's and the check refuses a sta
 the final layout. The runs are named ``rte_channel-drop``, ``rte_scene-drop`` and
 ``rte_core-drop``, and record into the same ``runs/signoff.csv`` as the base.
 
+The top repairs hold on the partitions' timing views. A partition's view gives each output an
+arc that holds the partition's own output wire and load, and the top's wire then follows it, so
+flat timing of the top with the partitions' netlists and parasitics reads a path out of a
+partition a few picoseconds earlier than the views (up to about 9 ps at FF). The final
+revision's top, repaired on the views, met hold there by 5.3 ps at FF but missed it by 1.1 ps in
+flat timing. Its flow therefore makes a third ECO round on the routed top
+(``flow/flat_hold.tcl``, set by ``FLAT_HOLD_ECO`` in the final revision's patch set): flat
+timing in both modes at SS, TT and FF lists every hold endpoint below 5 ps, and each of the
+top's own endpoints among them gets the smallest hold cell that lifts its slack on the views by
+its flat shortfall, provided that setup at SS keeps 20 ps. Only the new cells are legalized, and
+only their nets are routed again. Endpoints inside a partition are listed and left. The base's
+top meets hold in flat timing without the round, and its flow does not run it.
+
 ``make signoff`` builds and signs off both revisions. Each partition of the final revision
 starts once the base's partition is signed off, and its top once its own partitions are signed
 off and the base's top is built. The project's own checks then run in the tree, and ``make
