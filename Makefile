@@ -244,10 +244,13 @@ ci: design-bench place-rte_channel early check-floorplan check-floorplan-bad com
 
 # Both revisions from a clean build to GDS, the command on each level, the
 # project's own checks on each, then the comparison of their layouts. Run with
-# -j3: the base's two partitions are built side by side, and are signed off
-# while its top is built. Each partition of the final revision follows the
-# base's, and its top follows its partitions. A level whose verdict is not a
-# pass stops nothing, but the run ends with an error.
+# -j4: the base's two partitions and the final revision's channel are built
+# side by side (each floorplan reads flow/frozen, not the base's database),
+# and the tops follow their partitions. A level of the final revision is
+# signed off once its layout and the base's database of the same level, which
+# its [frozen] table starts from, are built; its own checks run beside the
+# top's sign-off. A level whose verdict is not a pass stops nothing, but the
+# run ends with an error.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 signoff:

@@ -159,7 +159,7 @@ signoff-drop-levels: $(foreach level,$(LEVELS),signoff-drop-$(level)) signoff-dr
 	  grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$${level}_drop.log || { echo "$$level of the final revision is not signed off"; status=1; }; \
 	done; exit $$status
 
-signoff-drop-rte_channel: drop-tree $(BUILD)/rte_channel/final.odb
+signoff-drop-rte_channel: drop-gds-rte_channel $(BUILD)/rte_channel/final.odb
 	$(MAKE) -C $(DROP_TREE) gds-rte_channel image-rte_channel
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/rte_channel_drop.toml --record > $(SIGNOFF_LOGS)/rte_channel_drop.log 2>&1 || true
@@ -172,18 +172,12 @@ signoff-drop-rte_scene: drop-scene $(BUILD)/rte_scene/final.odb
 	tail -4 $(SIGNOFF_LOGS)/rte_scene_drop.log
 
 # The top's levels check reads the runs of the final revision's partitions
-signoff-drop-rte_core: signoff-drop-rte_channel signoff-drop-rte_scene $(BUILD)/rte_core/final.odb
+signoff-drop-rte_core: drop-gds-rte_core signoff-drop-rte_channel signoff-drop-rte_scene $(BUILD)/rte_core/final.odb
 	$(MAKE) -C $(DROP_TREE) gds-rte_core image-rte_core
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/rte_core_drop.toml --record > $(SIGNOFF_LOGS)/rte_core_drop.log 2>&1 || true
 	tail -4 $(SIGNOFF_LOGS)/rte_core_drop.log
 
-signoff-drop-checks: signoff-drop-rte_core
+# The checks read the layouts only, so they run beside the top's sign-off
+signoff-drop-checks: drop-gds
 	$(MAKE) -C $(DROP_TREE) checks
-
-# In a run with the base, each partition of the final revision starts once the
-# base's same partition is signed off
-ifneq ($(filter signoff-levels,$(MAKECMDGOALS)),)
-signoff-drop-rte_channel: signoff-rte_channel
-signoff-drop-rte_scene: signoff-rte_scene
-endif
