@@ -251,7 +251,9 @@ frozen outline, pins and macro placement from the base's signed-off databases (r
 placement at every level. The final revision's scene is the base's layout, carried over after a
 proof that its netlist equals the base's. Flat timing of the final revision's top with its
 partitions misses hold by 1.1 ps at FF on one path from the scene into the top, which the top
-met on the partitions' views; until an ECO on the top repairs it, the final revision is not
-released. The sign-off verdicts of each level are listed in the README. The hand-off set of
+met on the partitions' views. The final revision's flow now repairs it with a third ECO round
+on the routed top (*Malton-RTE Echo-Synthesis Core: Block Specification*, section 15); until a
+build with that round is signed off and passes flat timing, the final revision is not
+released, and its hand-off set above is the one built before the round. The sign-off verdicts of each level are listed in the README. The hand-off set of
 each revision listed above was built from those databases (``make handoff``, ``make
 handoff-drop``), and every stand-alone SDC was read back clean.

@@ -850,10 +850,12 @@ its flat shortfall, provided that setup at SS keeps 20 ps. Only the new cells ar
 only their nets are routed again. Endpoints inside a partition are listed and left. The base's
 top meets hold in flat timing without the round, and its flow does not run it.
 
-``make signoff`` builds and signs off both revisions. Each partition of the final revision
-starts once the base's partition is signed off, and its top once its own partitions are signed
-off and the base's top is built. The project's own checks then run in the tree, and ``make
-compare`` holds the outline, pins and macro placement of every level to the base's.
+``make -j4 signoff`` builds and signs off both revisions. The final revision's channel is
+placed and routed beside the base's partitions, since every floorplan reads the frozen files;
+its scene is carried once the base's scene is built, and its top follows its own partitions.
+Each level of the final revision is signed off once its layout and the base's database of the
+same level are built, and its own checks run in the tree beside the top's sign-off run. ``make
+compare`` then holds the outline, pins and macro placement of every level to the base's.
 
 
 16 References

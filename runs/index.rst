@@ -40,4 +40,9 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 16     2026-12-21  rte_channel  GDS, sign-off   +31.6      0         +6.2      0         0      32,591      ``drop_build.rst``
 16     2026-12-21  rte_scene    GDS, carried    +8.6       0         +1.1      0         0      18,380      ``drop_build.rst``
 16     2026-12-21  rte_core     GDS, sign-off   +82.6      0         +5.3      0         0      3,216 own   ``drop_build.rst``
+17     2026-12-21  rte_channel  GDS, sign-off   +22.9      0         +7.8      0         0      31,163      ``both_revisions.rst``
+17     2026-12-21  rte_scene    GDS, sign-off   +8.6       0         +1.1      0         0      18,380      ``both_revisions.rst``
+17     2026-12-21  rte_channel  drop sign-off   +31.6      0         +6.2      0         0      32,591      ``both_revisions.rst``
+17     2026-12-21  rte_scene    drop carried    +8.6       0         +1.1      0         0      18,380      ``both_revisions.rst``
+17     2026-12-21  rte_core     stopped         \-         \-        \-        \-        \-     \-          ``both_revisions.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================

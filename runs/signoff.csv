@@ -2,18 +2,18 @@ name,figure,value
 rte_channel-base,bench_latency_cycles,36
 rte_channel-base,bench_latency_spread_cycles,0
 rte_channel-base,bench_samples_per_cycle,1
-rte_channel-base,cell_area_um2,4421.39
+rte_channel-base,cell_area_um2,4422.64
 rte_channel-base,core_area_um2,8330.9
 rte_channel-base,die_area_um2,8748.93
 rte_channel-base,excepted_endpoints,0
 rte_channel-base,exceptions,1
-rte_channel-base,hold_slack_ns,0.007264
+rte_channel-base,hold_slack_ns,0.007848
 rte_channel-base,period_ns,0.941
-rte_channel-base,power_mw,13.1552
-rte_channel-base,setup_slack_ns,0.022446
+rte_channel-base,power_mw,13.1555
+rte_channel-base,setup_slack_ns,0.022932
 rte_channel-base,synth_cells,28671
 rte_channel-base,timed_endpoints,18522
-rte_channel-base,wire_length_um,128771
+rte_channel-base,wire_length_um,128799
 rte_channel-drop,bench_latency_cycles,36
 rte_channel-drop,bench_latency_spread_cycles,0
 rte_channel-drop,bench_samples_per_cycle,1

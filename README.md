@@ -27,6 +27,17 @@ from the scene into the top (FLAT TIMING FAIL), while scan, reset and targets pa
 run --release` gave SIGNOFF PASS at every level of the base and SIGNOFF PASS at the channel and the scene (the top's release run had not finished when this commit was made) of the final
 revision.
 
+The final revision's flow now repairs that miss with a third ECO round on its routed top
+(`flow/flat_hold.tcl`, *Malton-RTE Echo-Synthesis Core: Block Specification*, section 15).
+Run 17, one `make -j4 signoff` of both revisions from a clean checkout at commit `7260c7b`,
+was stopped before either top was built (`runs/both_revisions.rst`): the channel and the scene
+of both revisions were built again (the final revision's scene carried over after its proof) and
+passed `signoff run --record` and `signoff run --release`, and the final revision's top, with
+the new round, had not yet run. The final revision's channel
+and the base's scene repeated runs 16 and 15 figure for figure; the base's channel did not
+(Status). The figures in the tables below stay those of runs 15 and 16, whose tops were built
+on those partitions.
+
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. The base is released with it; the final
@@ -45,11 +56,16 @@ figures come from two builds in one clone and one build folder:
   `[frozen]` table starts from the base's signed-off databases. The channel and scene were built at
   `7d018de`, the top at `f173e7d`.
 
-One `make signoff` of both revisions from a clean checkout was not run in one piece: the base's
-part took 6 h 40 min (run 15), and the final revision's part about 4 h in run 16
-(channel 1 h 42 min, top 1 h 1 min, its sign-off run 76 min, checks about 45 min).
-A whole run is estimated at about nine hours on this machine with `-j3`, since the final
-revision's channel runs beside the base's scene and top; that estimate is not a measurement.
+One `make signoff` of both revisions from a clean checkout has not yet run in one piece: the
+base's part took 6 h 40 min (run 15), and the final revision's part about 4 h in run 16
+(channel 1 h 42 min, top 1 h 1 min, its sign-off run 76 min, checks about 45 min). Run 17
+started one with `-j4`, which builds the final revision's channel beside the base's
+partitions, and was stopped after 5 h 1 min (13:46 to 18:47) (`runs/both_revisions.rst`). Its longest
+chain is the base's scene, the final revision's top after it, and that top's sign-off run: the
+scene alone took 4 h 10 min to its views beside the two channels and a CI check (detailed
+route 2 h 3 min, the two ECO rounds 1 h 6 min and 52 min), so a whole run takes about
+seven hours or more on this machine; that figure is an estimate from run 17's stages, not a
+measurement.
 
 `signoff run --release` (each in a folder of its own, after the recorded runs):
 
@@ -157,12 +173,18 @@ Open:
 
 - Flat timing of the final revision's top with its partitions misses hold by 1.1 ps at FF (func
   and shift) on one path, `u_scene/rec_index[3]` to the top's `channel_rec_index[11]` register
-  (run 16 record, section 5). The top met it on the partitions' views. The repair, a hold buffer
-  on that input by ECO on the routed top and a new sign-off run, was not made, so the final
-  revision is not released.
+  (run 16 record, section 5). The top met it on the partitions' views. The repair is now a third
+  ECO round of the final revision's top, `flow/flat_hold.tcl`, which puts a hold cell on each of
+  the top's own endpoints that flat timing lists below 5 ps. Run 17 was stopped before the final revision's top was built, so the round has not yet run in a recorded build. Until a build with the
+  round is signed off and its flat timing passes, the final revision is not released.
 - One `make signoff` of both revisions from a clean checkout was not run in one piece (Release
   1.0 above): the base's part ran as run 15, the final revision's part as run 16 in the same
-  build folder.
+  build folder, and run 17, which started one, was stopped before the final revision's top
+  was signed off.
+- The base's channel did not repeat run 15 in run 17 from unchanged inputs: global routing's
+  repair gave hold +16.2 ps at SS where runs 11 and 15 gave +16.4 ps, and the routed channel
+  differs (31,163 cells, setup +22.9 ps, hold +7.8 ps at FF, still signed off). The cause was
+  not found (run 17 record, section 2).
 - The final revision's top differs from the base's flow by one patch, `eco/drop/flow.patch`,
   which names the two registers of the core reset synchronizer for a clock step. A rule that
   decided the step from a measured lead was tried and could not tell the revisions apart on
@@ -216,7 +238,7 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 | Command                  | What it does                                                                                                                               |
 |--------------------------|--------------------------------------------------------------------------------------------------------------------------------------------|
 | `make ci`                | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks, the floorplan check and the comparison's bad case |
-| `make signoff`           | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them (hours)       |
+| `make -j4 signoff`       | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them (hours)       |
 | `make cases`             | regenerates the test vectors in `tests/cases/` from the model                                                                              |
 | `make handoff`           | builds and checks the base hand-off set of every level: GDS, netlist, SPEF, LEF, Liberty, stand-alone SDC, outline DEF, pin table, budgets |
 | `make handoff-drop`      | the same for the final revision, from the databases of `build/drop/build`                                                                  |
