@@ -21,7 +21,8 @@ the Makefile). The commit brings two changes against runs 15 and 16:
 
 The run started at 13:46 and was stopped at 18:47, before it ended, so that its results
 could be recorded; section 6 lists what had not run. The release runs of section 5 ran beside
-it in the same clone. Nothing in the clone changed while it ran.
+it in the same clone. No file of the clone changed while it ran but ``runs/signoff.csv``, which
+the recorded runs write.
 
 Each level's stages, from the end times of the stage logs (synthesis of every level started at
 13:46; the final revision's tree was copied and patched first):
@@ -30,18 +31,20 @@ Each level's stages, from the end times of the stage logs (synthesis of every le
 Level                      Stages                                          Time
 =========================  ==============================================  ===================
 base channel               synthesis to GDS and views                      13:46 to 16:43
-                           (detailed route 14:11 to 15:53, ECO 16:37)
+                           (detailed route 14:11 to 15:53, ECO to 16:39)
 base scene                 synthesis to GDS and views                      13:46 to 18:14
                            (detailed route 14:11 to 16:14, ECO rounds
                            16:14 to 17:20 and 17:20 to 18:12)
 final revision's channel   synthesis to GDS                                13:47 to 16:17
-                           (detailed route 14:15 to 15:26, ECO 16:16)
+                           (detailed route 14:15 to 15:26, ECO to 16:16)
 final revision's scene     synthesis and proof; carry after the base's     13:48 to 13:54;
                            views                                           18:14
-base top                   synthesis; floorplan and later stages           13:46; from 18:17
-final revision's top       not started before the stop                     \-
+base top                   synthesis; floorplan to global route            13:46; 18:17 to 18:46
+final revision's top       synthesis to placement                          18:29 to 18:46
 sign-off, base channel     ``signoff run --record``                        16:44 to 17:15
 sign-off, final channel    ``signoff run --record``                        16:41 to 17:13
+sign-off, base scene       ``signoff run --record``                        18:12 to 18:29
+sign-off, final scene      ``signoff run --record``                        18:27 to 18:44
 =========================  ==============================================  ===================
 
 2 Partitions

@@ -33,9 +33,8 @@ Run 17, one `make -j4 signoff` of both revisions from a clean checkout at commit
 was stopped before either top was built (`runs/both_revisions.rst`): the channel and the scene
 of both revisions were built again (the final revision's scene carried over after its proof) and
 passed `signoff run --record` and `signoff run --release`, and the final revision's top, with
-the new round, had not yet run. The final revision's channel
-and the base's scene repeated runs 16 and 15 figure for figure; the base's channel did not
-(Status). The figures in the tables below stay those of runs 15 and 16, whose tops were built
+the new round, had not yet run. The final revision's channel and the base's scene repeated
+runs 16 and 15 figure for figure; the base's channel did not (Status). The figures in the tables below stay those of runs 15 and 16, whose tops were built
 on those partitions.
 
 ## Release 1.0
@@ -60,12 +59,12 @@ One `make signoff` of both revisions from a clean checkout has not yet run in on
 base's part took 6 h 40 min (run 15), and the final revision's part about 4 h in run 16
 (channel 1 h 42 min, top 1 h 1 min, its sign-off run 76 min, checks about 45 min). Run 17
 started one with `-j4`, which builds the final revision's channel beside the base's
-partitions, and was stopped after 5 h 1 min (13:46 to 18:47) (`runs/both_revisions.rst`). Its longest
-chain is the base's scene, the final revision's top after it, and that top's sign-off run: the
-scene alone took 4 h 10 min to its views beside the two channels and a CI check (detailed
-route 2 h 3 min, the two ECO rounds 1 h 6 min and 52 min), so a whole run takes about
-seven hours or more on this machine; that figure is an estimate from run 17's stages, not a
-measurement.
+partitions, and was stopped after 5 h 1 min, 13:46 to 18:47 (`runs/both_revisions.rst`). Its
+longest chain is the base's scene, the final revision's top after it, and that top's sign-off
+run: the scene alone took 4 h 28 min to its views beside the two channels and a CI check
+(detailed route 2 h 3 min, the two ECO rounds 1 h 6 min and 52 min), so a whole run takes
+about seven hours or more on this machine; that figure is an estimate from run 17's stages, not
+a measurement.
 
 `signoff run --release` (each in a folder of its own, after the recorded runs):
 
@@ -175,8 +174,10 @@ Open:
   and shift) on one path, `u_scene/rec_index[3]` to the top's `channel_rec_index[11]` register
   (run 16 record, section 5). The top met it on the partitions' views. The repair is now a third
   ECO round of the final revision's top, `flow/flat_hold.tcl`, which puts a hold cell on each of
-  the top's own endpoints that flat timing lists below 5 ps. Run 17 was stopped before the final revision's top was built, so the round has not yet run in a recorded build. Until a build with the
-  round is signed off and its flat timing passes, the final revision is not released.
+  the top's own endpoints that flat timing lists below 5 ps. Run 17 was stopped before the
+  final revision's top was built, so the round has not yet run in a recorded build. Until a
+  build with the round is signed off and its flat timing passes, the final revision is not
+  released.
 - One `make signoff` of both revisions from a clean checkout was not run in one piece (Release
   1.0 above): the base's part ran as run 15, the final revision's part as run 16 in the same
   build folder, and run 17, which started one, was stopped before the final revision's top
