@@ -172,3 +172,9 @@ from these stage times and not a measurement.
 
 ``runs/signoff.csv`` holds this run's figures for the four partitions' recorded runs and runs 15
 and 16's for the tops.
+
+After the stop, the tops' layout stages were started again in the same clone (``make
+gds-rte_core`` and ``make drop-gds-rte_core``), and a resumed ``make signoff-levels
+signoff-drop-levels`` was stopped within a minute, since it began every partition's sign-off run
+again; it emptied the base scene's sign-off folder and log, whose figures above were read
+before. Nothing of those later runs is recorded here.
