@@ -166,9 +166,24 @@ $(BUILD)/rte_core/eco.stamp: $(BUILD)/rte_core/eco_views.odb $(PARTITION_LIBS) $
 	@$(STAMP) $@ $(BUILD)/rte_core/eco_views.odb $(PARTITION_LIBS) $(PARTITION_CLOCKS) $(FLAT_HOLD_INPUTS) \
 	  $(ECO_SCRIPTS) $(STAGE_SCRIPTS) constraints/rte_core_func.sdc
 
+# Rounds follow each other until one finds no endpoint to repair; the last
+# round's database is eco.odb. A round that still repairs at the limit leaves
+# its result unmeasured, and the flat timing check judges it.
+FLAT_HOLD_ROUNDS := 4
+
 $(BUILD)/rte_core/eco.odb: $(BUILD)/rte_core/eco.stamp
-	NUM_CORES=$(THREADS_rte_core) LEVEL=rte_core ECO_INPUT=eco_views ECO_OUTPUT=eco $(OPENROAD) flow/flat_hold.tcl \
-	  > $(BUILD)/rte_core/flat_hold.log 2>&1 || (tail -20 $(BUILD)/rte_core/flat_hold.log; false)
+	rm -rf $(BUILD)/rte_core/flat_hold $(BUILD)/rte_core/flat_hold_*
+	input=eco_views; round=1; \
+	while :; do \
+	  NUM_CORES=$(THREADS_rte_core) LEVEL=rte_core ECO_INPUT=$$input ECO_OUTPUT=flat_hold_$$round \
+	    $(OPENROAD) flow/flat_hold.tcl > $(BUILD)/rte_core/flat_hold_$$round.log 2>&1 || \
+	    { tail -20 $(BUILD)/rte_core/flat_hold_$$round.log; exit 1; }; \
+	  grep -q "^Nothing to repair" $(BUILD)/rte_core/flat_hold_$$round.txt && break; \
+	  if [ $$round -ge $(FLAT_HOLD_ROUNDS) ]; then \
+	    echo "flat hold: round $$round still repaired; its result is left to the flat timing check"; break; fi; \
+	  input=flat_hold_$$round; round=$$((round + 1)); \
+	done; \
+	cp $(BUILD)/rte_core/flat_hold_$$round.odb $@
 endif
 
 # One corner a session, or every model gets the slow clock-to-output

@@ -847,8 +847,13 @@ flat timing. Its flow therefore makes a third ECO round on the routed top
 timing in both modes at SS, TT and FF lists every hold endpoint below 5 ps, and each of the
 top's own endpoints among them gets the smallest hold cell that lifts its slack on the views by
 its flat shortfall, provided that setup at SS keeps 20 ps. Only the new cells are legalized, and
-only their nets are routed again. Endpoints inside a partition are listed and left. The base's
-top meets hold in flat timing without the round, and its flow does not run it.
+only their nets are routed again. Endpoints inside a partition are listed and left. Rerouting a
+net that a new cell splits moves the arrival at the net's other loads: in the first build with
+the round, a register on the same scene output as a repaired endpoint came out 2.9 ps short at
+FF. The round is therefore repeated, each time on the last round's routed database, until one
+finds no endpoint below the target, at most four times (``FLAT_HOLD_ROUNDS``); the flat timing
+check judges the result. The base's top meets hold in flat timing without the round, and its
+flow does not run it.
 
 ``make -j4 signoff`` builds and signs off both revisions. The final revision's channel is
 placed and routed beside the base's partitions, since every floorplan reads the frozen files;

@@ -13,12 +13,19 @@ source flow/common.tcl
 # then repeats. Each of the top's endpoints that flat timing puts below the
 # target gets a hold cell ahead of its pin: the smallest that lifts its
 # slack on the views by the flat shortfall, while setup at SS keeps the floor.
+#
+# One round from ECO_INPUT to ECO_OUTPUT. Rerouting a net that a new cell
+# splits can move the arrival at the net's other loads: in its first build,
+# one round left a sibling register of a repaired endpoint 2.9 ps short at FF
+# in flat timing. The Makefile therefore runs rounds until one finds nothing
+# below the target (at most FLAT_HOLD_ROUNDS); a round that finds nothing
+# writes its input unchanged.
 set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set target_ps      5.0
 set setup_floor_ps 20.0
-set work_dir $build_dir/flat_hold
-set report   $build_dir/flat_hold.txt
+set work_dir $build_dir/flat_hold/$output
+set report   $build_dir/$output.txt
 file delete -force $work_dir $report
 file mkdir $work_dir
 
@@ -181,7 +188,7 @@ foreach row $repair {
   set location [[$iterm getInst] getLocation]
   set x [expr {[lindex $location 0] / double($dbu)}]
   set y [expr {[lindex $location 1] / double($dbu)}]
-  set cell_name flat_hold_$added
+  set cell_name ${output}_$added
   insert_buffer -buffer_cell [lindex $hold_cells 0] -net $net -load_pins $pin \
     -location [list $x $y] -buffer_name $cell_name -net_name net_$cell_name
   # insert_buffer appends a number to the name: the new cell is the driver of
