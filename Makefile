@@ -42,6 +42,10 @@ all: gds images
 # meets hold in flat timing without it; the final revision's patches set it.
 FLAT_HOLD_ECO := no
 
+# The revision whose sizing the own target check holds the partitions to
+# (scripts/report_targets.py); the final revision's patches set drop.
+TARGET_VARIANT := base
+
 # The second ECO round writes eco.odb, or eco_views.odb where the flat hold
 # round follows it and writes eco.odb
 eco_round2 = $(if $(and $(filter rte_core,$(1)),$(filter yes,$(FLAT_HOLD_ECO))),eco_views,eco)

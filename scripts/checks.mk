@@ -97,7 +97,7 @@ check-flat-timing: $(foreach level,$(CHECK_LEVELS),$(call check_spef,$(level)) $
 # ----------------------------------------------------------------------------
 
 check-targets: $(foreach level,$(CHECK_LEVELS),$(call check_db,$(level)))
-	python3 scripts/report_targets.py --out $(CHECKS)/targets \
+	python3 scripts/report_targets.py --out $(CHECKS)/targets --variant $(TARGET_VARIANT) \
 	  --top $(call check_db,rte_core) --scene $(call check_db,rte_scene) --channel $(call check_db,rte_channel) \
 	  --partition-libs "$(check_partition_libs)" \
 	  $(if $(filter final,$(CHECK_STAGE)),--require-routed $(foreach level,$(CHECK_LEVELS),--spef $(level)=$(call check_spef,$(level))))

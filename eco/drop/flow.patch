@@ -1,5 +1,6 @@
-Final revision: one clock step ahead of each register of the core reset synchronizer at the top, and the
-top's hold round against flat timing (FLAT_HOLD_ECO)
+Final revision: one clock step ahead of each register of the core reset synchronizer at the top, the
+top's hold round against flat timing (FLAT_HOLD_ECO), and the final revision's partition sizing in the
+own target check (TARGET_VARIANT)
 
 --- a/flow/balance.tcl
 +++ b/flow/balance.tcl
@@ -29,12 +30,17 @@ top's hold round against flat timing (FLAT_HOLD_ECO)
 
 --- a/Makefile
 +++ b/Makefile
-@@ -40,7 +40,7 @@
+@@ -40,11 +40,11 @@
  # The top's hold repair against flat timing (flow/flat_hold.tcl), a third
  # round on the routed database after the two on the views. The base's top
  # meets hold in flat timing without it; the final revision's patches set it.
 -FLAT_HOLD_ECO := no
 +FLAT_HOLD_ECO := yes
+ 
+ # The revision whose sizing the own target check holds the partitions to
+ # (scripts/report_targets.py); the final revision's patches set drop.
+-TARGET_VARIANT := base
++TARGET_VARIANT := drop
  
  # The second ECO round writes eco.odb, or eco_views.odb where the flat hold
  # round follows it and writes eco.odb
