@@ -243,17 +243,16 @@ shift and also enables every clock gate. ``test_mode`` bypasses both reset synch
 7 Status
 ========
 
-The base passed sign-off at every level in one build from a clean checkout (run 15), with the
-project's own checks passing, flat timing of the top with its partitions among them, and
-``signoff run --release`` passed at every level. The final revision was built in the same
-frozen outline, pins and macro placement from the base's signed-off databases (run 16), and
-``make compare`` found both revisions identical in outline, pins and macro and partition
-placement at every level. The final revision's scene is the base's layout, carried over after a
-proof that its netlist equals the base's. Flat timing of the final revision's top with its
-partitions misses hold by 1.1 ps at FF on one path from the scene into the top, which the top
-met on the partitions' views. The final revision's flow now repairs it with a third ECO round
-on the routed top (*Malton-RTE Echo-Synthesis Core: Block Specification*, section 15); until a
-build with that round is signed off and passes flat timing, the final revision is not
-released, and its hand-off set above is the one built before the round. The sign-off verdicts of each level are listed in the README. The hand-off set of
-each revision listed above was built from those databases (``make handoff``, ``make
-handoff-drop``), and every stand-alone SDC was read back clean.
+Both revisions were built from a clean checkout in one build folder (run 17), in the same frozen
+outline, pins and macro placement, and passed ``signoff run --record`` and ``signoff run
+--release`` at every level. The project's own checks (scan shift, four-state reset simulation,
+flat timing of the top with its partitions, targets) passed on both, and ``make compare``
+found both revisions identical in outline, pins and macro and partition placement at every
+level. The final revision's scene is the base's layout, carried over after a proof that its
+netlist equals the base's. The final revision's top repairs hold against flat timing on its
+routed layout (*Malton-RTE Echo-Synthesis Core: Block Specification*, section 15); its flat
+hold at FF is +1.1 ps, inside the scene, and the base's +0.9 ps, on a path from the scene into
+the top, so an integrator who re-times the partitions' outputs into the top at FF has little
+hold margin there. The sign-off verdicts of each level are listed in the README. The hand-off
+set of each revision listed above was built from run 17's databases (``make handoff``,
+``make handoff-drop``), and every stand-alone SDC was read back clean.

@@ -1,6 +1,6 @@
-=====================================================
-Run 17: Both Revisions in One make signoff (Stopped)
-=====================================================
+=====================================================================
+Run 17: Both Revisions from a Clean Checkout (make signoff, Resumed)
+=====================================================================
 
 1 Run
 =====
@@ -19,10 +19,31 @@ the Makefile). The commit brings two changes against runs 15 and 16:
   beside its top's sign-off run. Before, each partition of the final revision waited for the
   base's sign-off run of the same level.
 
-The run started at 13:46 and was stopped at 18:47, before it ended, so that its results
-could be recorded; section 6 lists what had not run. The release runs of section 5 ran beside
-it in the same clone. No file of the clone changed while it ran but ``runs/signoff.csv``, which
-the recorded runs write.
+The run started at 13:46 and ``make -j4 signoff`` was stopped at 18:47, before it ended, so that
+its results could be recorded. The build folder was kept, and the rest ran in the same clone
+target by target (section 9 lists the commands):
+
+- 18:47 to about 19:25: ``make gds-rte_core`` and ``make drop-gds-rte_core`` took both tops
+  through detailed routing. Every process was then stopped during the first ECO round of each
+  top; that round's outputs, whose logs had no normal end, were deleted.
+- From 19:40: the same two targets again, from detailed routing's databases, and the base
+  scene's recorded sign-off run again (its folder had been emptied by a resumed make of the
+  phony sign-off targets, stopped within a minute). Then the tops' recorded and release runs,
+  the own checks, the comparison and the hand-off sets.
+- The final revision's top, first built with one flat hold round, signed off, but its flat
+  timing missed hold by 2.9 ps (section 4). Commit ``8e847e2`` repeats the round until it finds
+  nothing to repair. The clone was brought to that commit at 22:00 (no other file changed, and
+  the base's stage stamps do not hash the round's script), and ``make drop-gds-rte_core`` built
+  the final revision's top again from its second ECO round's database; its sign-off, release,
+  checks, comparison and hand-off ran once more on that layout.
+- At about 22:58 the clone moved to ``0fe1e37``, which gives the final revision's target check
+  that revision's sizing; ``make gds abstracts`` ran no stage there. Once the final
+  revision's top had ended its recorded and release runs, ``make drop-gds`` (23:25) copied and
+  patched the final revision's tree again and ran none of its stages, and the final revision's
+  target check and its top's release run ran again (sections 5 and 7).
+
+No file of the clone changed while it ran but ``runs/signoff.csv``, which the recorded runs
+write, and the files of those two commits.
 
 Each level's stages, from the end times of the stage logs (synthesis of every level started at
 13:46; the final revision's tree was copied and patched first):
@@ -39,12 +60,20 @@ final revision's channel   synthesis to GDS                                13:47
                            (detailed route 14:15 to 15:26, ECO to 16:16)
 final revision's scene     synthesis and proof; carry after the base's     13:48 to 13:54;
                            views                                           18:14
-base top                   synthesis; floorplan to global route            13:46; 18:17 to 18:46
-final revision's top       synthesis to placement                          18:29 to 18:46
+base top                   synthesis; floorplan to detailed route;         13:46; 18:17 to 19:18;
+                           ECO rounds to GDS                               19:40 to 20:25
+final revision's top       synthesis to detailed route; ECO rounds and     18:29 to 19:20;
+                           one flat hold round to GDS (commit 7260c7b)     19:40 to 20:43
+final revision's top       flat hold rounds from the second ECO round's    22:00 to 22:35
+again                      database to GDS (commit 8e847e2)
 sign-off, base channel     ``signoff run --record``                        16:44 to 17:15
 sign-off, final channel    ``signoff run --record``                        16:41 to 17:13
-sign-off, base scene       ``signoff run --record``                        18:12 to 18:29
+sign-off, base scene       ``signoff run --record``                        18:12 to 18:29;
+                                                                           again 19:40 to 20:06
 sign-off, final scene      ``signoff run --record``                        18:27 to 18:44
+sign-off, base top         ``signoff run --record``                        20:26 to 21:01
+sign-off, final top        ``signoff run --record``, first build           20:43 to 21:22
+sign-off, final top        ``signoff run --record``, second build          22:35 to 23:23
 =========================  ==============================================  ===================
 
 2 Partitions
@@ -105,76 +134,276 @@ with the same figures, can't be told, since run 15's databases are not kept. The
 found, so the claim that a build repeats exactly at a fixed thread count holds for the final
 revision's channel and the base's scene in this run but not for the base's channel.
 
+The base scene's recorded run was made again from 19:40 to 20:06, since its folder had been
+emptied: SIGNOFF PASS, 28 checks, with the same figures as its first run.
+
+3 Base's Top
+============
+
+The base's top was built on this run's partitions (``make gds-rte_core``). Figures from the
+flow's reports and from its recorded sign-off run, against run 15's top:
+
+=============================  ====================  ====================
+Figure                         Run 17                Run 15
+=============================  ====================  ====================
+own cells                      3,214                 3,197
+setup SS, sign-off (ps)        +161.5                +143.7
+hold FF, sign-off (ps)         +7.4                  +10.2
+port skew SS/TT/FF (ps)        39.6 / 40.2 / 40.1    31.0 / 33.9 / 35.3
+IR drop, sign-off              1.48%                 1.48%
+power, sign-off                79.0 mW               79.0 mW
+sign-off verdict               SIGNOFF PASS, 29      SIGNOFF PASS, 29
+=============================  ====================  ====================
+
+The top differs from run 15's because its partitions' views do (the base's channel did not
+repeat run 15, section 2). Its port skew is the core reset synchronizer's second register,
+40 ps ahead of the mean arrival of the top's port registers at every corner, within the
+47.05 ps allowed. Markers after each iteration: detailed route 772, 98, 58, 4, 3, 3, 0; ECO
+round 1 2,696, 152, 112, 1, 1, 0; ECO round 2 127, 61, 49, 4, 4, 0.
+
+4 Final Revision's Top
+======================
+
+First build, commit ``7260c7b``
+-------------------------------
+
+The final revision's top was built on its own partitions with one flat hold round after its
+two ECO rounds on the views. The round (``flat_hold.txt`` of that build) read flat timing of
+the routed top with the partitions' netlists and parasitics, found 15 of the top's own hold
+endpoints below 5 ps, and put a hold cell on each::
+
+    channel_rec_index[11]      flat -1.1 ps  views FF  5.3 -> 19.4 ps   HB2xp67
+    channel_tap_phase[15]      flat  0.1 ps  views FF  6.7 -> 12.0 ps   HB1xp67
+    channel_tap_phase[190]     flat  4.8 ps  views FF 11.3 -> 15.9 ps   HB1xp67
+    u_config_router.ack_rdata  12 registers, flat 1.5 to 5.0 ps, HB1xp67 each
+    left: 4 endpoints inside the scene (1.1 to 5.0 ps), which the top does not repair
+
+Its recorded sign-off run passed (SIGNOFF PASS, 30 checks; setup +82.6 ps, hold +4.1 ps at FF,
+3,231 own cells, port skew 28.0 / 28.3 / 32.2 ps), and so did its release run (SIGNOFF PASS,
+31 checks, 21:22 to 21:58). Flat timing on the routed result failed::
+
+    Mode   Corner    Setup WNS  Setup TNS  Hold WNS  Hold TNS  Unannotated
+    func   SS              8.6        0.0      22.3       0.0            0
+    func   FF            241.1        0.0      -2.9      -2.9            0
+    func   TT            186.1        0.0      14.4       0.0            0
+    shift  SS            666.0        0.0      22.3       0.0            0
+    shift  FF            806.1        0.0      -2.9      -2.9            0
+    shift  TT            756.9        0.0      14.4       0.0            0
+
+    func   FF   hold   -2.9  u_scene/tap_phase[15]$_DFF_P_/QN -> channel_tap_phase[79]$_DFF_P_/D
+    FLAT TIMING FAIL
+
+The failing register was not in the round's list, so it had 5 ps or more before the round
+and lost at least 7.9 ps in it. The path report shows it on the same scene output buffer
+(``u_scene/output2768``, three loads) as ``channel_tap_phase[15]``, which the round repaired;
+that net was split by the new cell and routed again. The reports were read, the net's wires
+before and after were not compared, so the mechanism is inferred: one round can move an
+endpoint that it did not touch. Commit ``8e847e2``
+repeats the round on its own routed result until a round finds nothing to repair (at most four).
+
+Second build, commit ``8e847e2``
+--------------------------------
+
+The top was built again from the same second ECO round's database (``eco_views.odb``, written
+at 20:23). Rounds (``flat_hold_N.txt``):
+
+=====  ==============  ======================================================  ==============
+Round  Time            Top endpoints below 5 ps in flat timing                 Hold cells
+=====  ==============  ======================================================  ==============
+1      22:01 to 22:16  15, the same as the first build's round                 15, the same
+2      22:16 to 22:32  ``channel_tap_phase[79]`` -2.9 ps, ``[254]`` +1.6 ps    HB2xp67, HB1xp67
+3      22:32 to 22:34  none; worst flat hold at FF +1.1 ps, inside the scene   none
+=====  ==============  ======================================================  ==============
+
+The first round gave the same 15 repairs and the same figures as the first build's (only the
+new cells' names differ), so the same miss; the second repaired it and one more register on
+the same kind of net; the third measured the result and found nothing. Each repairing round
+took about 16 minutes, most of it detailed routing (markers 113, 30, 32, 2, 2, 0 in the
+first).
+
+The second build's figures, from the flow's reports and its recorded sign-off run (22:35 to
+23:23), against the first build's:
+
+=============================  ====================  ====================
+Figure                         Second build          First build
+=============================  ====================  ====================
+own cells                      3,233                 3,231
+setup SS, sign-off (ps)        +82.8                 +82.6
+hold FF, sign-off (ps)         +10.4                 +4.1
+port skew SS/TT/FF (ps)        27.9 / 28.7 / 32.6    28.0 / 28.3 / 32.2
+IR drop, sign-off              1.48%                 1.48%
+power, sign-off                78.8 mW               78.8 mW
+frozen: added / removed        135 / 116             133 / 116
+frozen: resized / moved        152 / 2,573           152 / 2,573
+flat timing, hold FF (ps)      +1.1 (in the scene)   -2.9 (top register)
+sign-off verdict               SIGNOFF PASS, 30      SIGNOFF PASS, 30
+=============================  ====================  ====================
+
+The hold cells of the rounds lift hold on the views too: +10.4 ps at FF against +4.1 ps. The
+``frozen`` check compares each build of the top with the base's top of this run.
+
+5 Own Checks
+============
+
+Base (``make checks``; the top's reset check, flat timing and targets ran again with ``make
+check-reset-rte_core check-flat-timing check-targets`` after the first attempt's top reset check
+was stopped by mistake)::
+
+    SCAN SHIFT PASS: rte_channel, rte_scene, rte_core
+    RESET CHECK PASS: RTL, synth.v and final.v of rte_channel, rte_scene, rte_core
+    FLAT TIMING PASS
+    TARGETS PASS (channel 57.9%, scene 62.1%; SLVT 1.6%, 4.5%, 0.1%)
+
+Flat timing of the base's top with all five partitions, extracted (ps)::
+
+    Mode   Corner    Setup WNS  Setup TNS  Hold WNS  Hold TNS  Unannotated
+    func   SS              8.6        0.0      20.9       0.0            0
+    func   FF            316.6        0.0       0.9       0.0            0
+    func   TT            262.4        0.0      14.0       0.0            0
+    shift  SS            662.4        0.0      20.9       0.0            0
+    shift  FF            804.2        0.0       0.9       0.0            0
+    shift  TT            754.4        0.0      14.0       0.0            0
+
+    func   FF   hold    0.9  u_scene/tap_phase[63]$_DFF_P_/QN -> channel_tap_phase[255]$_DFF_P_/D
+
+The base's worst flat hold is +0.9 ps at FF on the same kind of path, from a scene output into
+the top's tap-phase repeater registers. It passes, with less margin than run 15's (+1.1 ps,
+inside the scene); the base's flow has no flat hold round.
+
+Final revision (in the tree ``build/drop``): the partitions' checks and the top's RTL and
+``synth.v`` reset checks ran on the first build (``make -C build/drop checks``, stopped once the
+top was to be built again, during the top's ``final.v`` reset check). On the second build, the
+top's scan shift, its ``final.v`` reset check, flat timing and targets ran again, with the
+commands of the same make targets::
+
+    first build, make -C build/drop checks (20:43 to 22:00, stopped):
+    SCAN SHIFT PASS: rte_channel, rte_scene, rte_core (first build's top)
+    RESET CHECK PASS: RTL, synth.v and final.v of rte_channel and rte_scene; RTL and synth.v of rte_core
+    second build (22:35 to 22:57):
+    FLAT TIMING PASS
+    TARGETS PASS (channel 60.1%, scene 62.1%; SLVT 1.7%, 4.5%, 0.1%)
+    RESET CHECK PASS: rte_core netlist final.v
+    SCAN SHIFT PASS: rte_core
+
+Flat timing of the final revision's second top build with all five partitions, extracted (ps)::
+
+    Mode   Corner    Setup WNS  Setup TNS  Hold WNS  Hold TNS  Unannotated
+    func   SS              8.6        0.0      22.3       0.0            0
+    func   FF            240.4        0.0       1.1       0.0            0
+    func   TT            184.4        0.0      14.4       0.0            0
+    shift  SS            666.0        0.0      22.3       0.0            0
+    shift  FF            806.1        0.0       1.1       0.0            0
+    shift  TT            756.9        0.0      14.4       0.0            0
+
+    func   FF   hold    5.2  u_channel1/cfg_rdata[22]$_SDFF_PP0_/QN -> u_config_router.ack_rdata[86]$_DFF_P_/D  (worst across a boundary)
+
+The worst hold, +1.1 ps at FF, is inside the scene (its SRAM input ``u_delay_mem1.u_macro/wd_in[44]``,
+the scene's own signed-off hold); the worst path across a partition boundary has +5.2 ps.
+
+The target check of the second build ran at ``8e847e2``, where the final revision's tree still
+held its channel to the base's sizing (at least 51%, sized at 52%). At ``0fe1e37``, which gives
+the tree the final revision's sizing, ``make -C build/drop check-targets`` ran again at 23:26::
+
+    Targets of the drop revision
+    Utilization  rte_channel  60.1%  >= 55% (sized at 56%)  pass
+    Utilization  rte_scene    62.1%  >= 55% (sized at 56%)  pass
+    TARGETS PASS
+
+6 Comparison
+============
+
+``make compare`` on the base's and the final revision's final databases of the second build,
+at every level (log excerpt)::
+
+    rte_channel  PASS outline (0.000 0.000 126.576 69.120 die, 1.080 1.080 125.496 68.040 core)
+                 PASS pins (262)  PASS macros (1)  PASS supply pins (2)  LAYOUT COMPARISON PASS
+    rte_scene    PASS outline (0.000 0.000 36.936 269.730 die, 1.080 1.080 35.856 268.650 core)
+                 PASS pins (231)  PASS macros (4)  PASS supply pins (2)  LAYOUT COMPARISON PASS
+    rte_core     PASS outline (0.000 0.000 189.972 287.550 die, 2.160 2.160 187.812 285.390 core)
+                 PASS pins (367)  PASS macros (5)  PASS supply pins (2)  LAYOUT COMPARISON PASS
+
+7 Release Runs
+==============
+
+``signoff run --release`` of each level, in a folder of its own under ``build/release``, on
+this run's databases. Each started after the recorded run of its level had written
+``runs/signoff.csv``, but for the scenes, whose release runs started 20 s after their recorded
+runs, against recorded figures that equal theirs (a release run's ``record`` check compares its
+figures with that file, within 2% of the period for slacks)::
+
+    rte_channel (base)  SIGNOFF PASS rte_channel-base: 29 passed   17:15 to 17:53   commit 7260c7b
+    rte_channel (drop)  SIGNOFF PASS rte_channel-drop: 30 passed   17:13 to 17:52   commit 7260c7b
+    rte_scene (base)    SIGNOFF PASS rte_scene-base: 29 passed     18:13 to 18:30   commit 7260c7b
+    rte_scene (drop)    SIGNOFF PASS rte_scene-drop: 30 passed     18:27 to 18:44   commit 7260c7b
+    rte_core (base)     SIGNOFF PASS rte_core-base: 30 passed      21:01 to 21:39   commit 7260c7b
+    rte_core (drop)     SIGNOFF PASS rte_core-drop: 31 passed      23:26 to 00:03   commit 0fe1e37, second build
+
+The final revision's second top build had a release run started 20 s after its recorded run
+(22:35 to 23:23, SIGNOFF PASS, 31 checks). A recorded run writes ``runs/signoff.csv`` at its
+end, so that release run's ``record`` check compared its figures with the first build's (hold
++10.4 ps measured against +4.1 ps recorded, inside the 18.8 ps that the check allows). The
+release run was therefore made again once the second build's figures were recorded; its
+``record`` check then compared equal figures (hold 0.010406 ns, setup 0.082752 ns). The table
+gives that run.
+
+The release run of the final revision's first top build (SIGNOFF PASS, 31 checks) is
+superseded by the second build's.
+
+8 Hand-off
+==========
+
+``make handoff`` (after ``make abstracts``) at 22:02 to 22:13 on the base's databases, and ``make
+handoff-drop`` (after ``make -C build/drop abstracts``) at 22:37 to 23:00 on the final
+revision's, its top from the second build::
+
+    HANDOFF CHECK PASS: 47 of 47 files in build/handoff/base
+    HANDOFF CHECK PASS: 47 of 47 files in build/handoff/drop
+
+Each revision's six stand-alone SDC files (two modes of three levels) read back in a clean
+timer session with SDC READBACK PASS, and its three outline DEF and pin tables with PIN
+DEFINITION PASS. ``make handoff-check-bad`` was not run on these sets.
+
+9 Running Time and What Was Not Run
+===================================
+
+Commands after the stop, all in the clone at ``7260c7b`` until 22:00, at ``8e847e2`` until
+about 22:58 and at ``0fe1e37`` after:
+``make gds-rte_core``, ``make drop-gds-rte_core``, ``signoff run signoff/rte_scene.toml
+--record``, ``make image-rte_core``, ``signoff run signoff/rte_core.toml --record`` and
+``--release --out build/release/rte_core``, the same for ``rte_core_drop.toml`` after ``make
+-C build/drop image-rte_core``, ``make -C build/drop checks`` and ``make checks``, then ``make
+check-reset-rte_core check-flat-timing check-targets`` in the base's tree and, in the final
+revision's tree, ``scripts/flat_timing.py``, ``scripts/reset_check.py`` on the top's
+``final.v``, ``make check-targets`` and ``make check-scan-rte_core`` (section 5), ``make
+abstracts``, ``make -C build/drop abstracts``, ``make compare``, ``make handoff``, ``make
+handoff-drop``, ``make gds abstracts`` and ``make drop-gds``. The final revision's two
+direct script calls used the same arguments as their make targets, with six parallel timer
+sessions for flat timing. The phony ``make signoff-levels signoff-drop-levels`` was not used to
+resume, since it runs every partition's sign-off again.
+
+One ``make signoff`` of both revisions in one piece did not run: this one was stopped at 18:47
+and resumed by hand. From 13:46 to 00:03, with nothing running from about 19:25 to 19:40 and
+with the final revision's top built twice, everything took 10 h 17 min on 15 cores shared with
+CI checks and the release runs. The longest chain was the base's scene (4 h 28 min to its
+views), then the tops (each about 1 h to detailed routing and 45 min of ECO rounds; the
+final revision's flat hold rounds 35 min in its second build), then the final revision's top
+sign-off run (48 min beside its release run) and its own checks. From these stage times, one
+uninterrupted ``make -j4 signoff`` is estimated at about 8 h; that is an estimate, not a measurement.
+
+Not run: ``make signoff`` from start to end in one invocation; ``make handoff-check-bad``,
+``make checks-bad`` and ``make compare-bad`` on this run's databases (CI runs ``compare-bad``).
+
+``runs/signoff.csv`` holds this run's figures for every level of both revisions (the final
+revision's top from its second build).
+
 The base's channel of this run, cells coloured by unit (``make image-rte_channel``; run 15's is
 ``rte_channel_final.png``):
 
 .. image:: rte_channel_run17_final.png
 
-3 Final Revision's Top
-======================
+The tops of both revisions of this run (``make image-rte_core`` in each tree), the base's and
+the final revision's second build:
 
-The final revision's top started at 18:29, once its scene was carried, and had reached
-placement when the run was stopped (``place.odb`` written at 18:46; the clock tree step had
-started). The flat hold round (``flow/flat_hold.tcl``) therefore did not run in this build, and
-no recorded build has run it yet. Run 16's top, built without the round, stays the final
-revision's signed-off top, with its flat timing miss of 1.1 ps at FF.
+.. image:: rte_core_run17_final.png
 
-The base's top started its floorplan at 18:17 and had reached global route at the stop
-(``grt.odb``; setup +37.1 ps at SS and hold +25.5 / +10.3 ps at SS / FF after its repair, in
-the flow's report; detailed routing had started). Both tops ran at the lowest priority from
-18:12, so that the scenes' sign-off and release runs had the machine.
-
-4 Own Checks and Comparison
-===========================
-
-The base's ``make checks`` had run its partitions' part when the run stopped (from the make
-log)::
-
-    SCAN SHIFT PASS: rte_channel
-    SCAN SHIFT PASS: rte_scene
-    RESET CHECK PASS: rte_channel RTL, netlist synth.v, netlist final.v
-    RESET CHECK PASS: rte_scene RTL, netlist synth.v, netlist final.v
-
-The rest of the base's checks (the top's scan and reset checks, flat timing, targets) and every
-check of the final revision (``make -C build/drop checks``, which waits for its top) did not
-run, nor did ``make compare``. The comparison, the checks and the hand-off sets of both
-revisions in force are those of runs 15 and 16.
-
-5 Release Runs
-==============
-
-``signoff run --release`` of each partition, in a folder of its own under ``build/release``, on
-this run's databases and at commit ``7260c7b``. Each started after the recorded run of its level
-had written ``runs/signoff.csv``, but for the scenes, which started 20 s after their recorded
-runs (a release run's ``record`` check compares its figures with that file, within 2%)::
-
-    rte_channel (base)  SIGNOFF PASS rte_channel-base: 29 passed   17:15 to 17:53
-    rte_channel (drop)  SIGNOFF PASS rte_channel-drop: 30 passed   17:13 to 17:52
-    rte_scene (base)    SIGNOFF PASS rte_scene-base: 29 passed     18:13 to 18:30
-    rte_scene (drop)    SIGNOFF PASS rte_scene-drop: 30 passed     18:27 to 18:44
-
-The tops' release runs were not started, since their layouts were not built.
-
-6 Not Run
-=========
-
-- The tops of both revisions past the stages named in section 3, their sign-off and release
-  runs, and so the flat hold round of the final revision's top.
-- The project's own checks but those of section 4, ``make compare`` and ``make handoff`` on
-  this run's databases.
-
-The run's longest chain is the base's scene (4 h 28 min to its views in this run, beside two
-channels and a CI check), then the final revision's top (1 h 1 min in run 16, before the flat
-hold round was added) and that top's sign-off run (76 min in run 16). From the start at 13:46
-that chain ends after 19:45; the run was stopped at 18:47 to record what it had done. A whole
-``make -j4 signoff`` is therefore estimated at seven hours or more on this machine, an estimate
-from these stage times and not a measurement.
-
-``runs/signoff.csv`` holds this run's figures for the four partitions' recorded runs and runs 15
-and 16's for the tops.
-
-After the stop, the tops' layout stages were started again in the same clone (``make
-gds-rte_core`` and ``make drop-gds-rte_core``), and a resumed ``make signoff-levels
-signoff-drop-levels`` was stopped within a minute, since it began every partition's sign-off run
-again; it emptied the base scene's sign-off folder and log, whose figures above were read
-before. Nothing of those later runs is recorded here.
+.. image:: rte_core_drop_run17_final.png

@@ -44,5 +44,7 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 17     2026-12-21  rte_scene    GDS, sign-off   +8.6       0         +1.1      0         0      18,380      ``both_revisions.rst``
 17     2026-12-21  rte_channel  drop sign-off   +31.6      0         +6.2      0         0      32,591      ``both_revisions.rst``
 17     2026-12-21  rte_scene    drop carried    +8.6       0         +1.1      0         0      18,380      ``both_revisions.rst``
-17     2026-12-21  rte_core     stopped         \-         \-        \-        \-        \-     \-          ``both_revisions.rst``
+17     2026-12-21  rte_core     GDS, sign-off   +161.5     0         +7.4      0         0      3,214 own   ``both_revisions.rst``
+17     2026-12-21  rte_core     drop, 1 round   +82.6      0         +4.1      0         0      3,231 own   ``both_revisions.rst``
+17     2026-12-21  rte_core     drop sign-off   +82.8      0         +10.4     0         0      3,233 own   ``both_revisions.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================

@@ -32,35 +32,35 @@ rte_channel-drop,wire_length_um,134563
 rte_core-base,bench_latency_cycles,36
 rte_core-base,bench_latency_spread_cycles,0
 rte_core-base,bench_samples_per_cycle,1
-rte_core-base,cell_area_um2,571.74
+rte_core-base,cell_area_um2,574.831
 rte_core-base,core_area_um2,52582.2
 rte_core-base,die_area_um2,54626.4
 rte_core-base,excepted_endpoints,328
 rte_core-base,exceptions,11
-rte_core-base,hold_slack_ns,0.010189
+rte_core-base,hold_slack_ns,0.007352
 rte_core-base,max_delays_ns,0.941
 rte_core-base,period_ns,0.941
-rte_core-base,power_mw,78.9869
-rte_core-base,setup_slack_ns,0.143689
+rte_core-base,power_mw,78.9943
+rte_core-base,setup_slack_ns,0.161529
 rte_core-base,synth_cells,2066
 rte_core-base,timed_endpoints,6935
-rte_core-base,wire_length_um,88017.5
+rte_core-base,wire_length_um,87990.8
 rte_core-drop,bench_latency_cycles,36
 rte_core-drop,bench_latency_spread_cycles,0
 rte_core-drop,bench_samples_per_cycle,1
-rte_core-drop,cell_area_um2,573.752
+rte_core-drop,cell_area_um2,574.773
 rte_core-drop,core_area_um2,52582.2
 rte_core-drop,die_area_um2,54626.4
 rte_core-drop,excepted_endpoints,328
 rte_core-drop,exceptions,11
-rte_core-drop,hold_slack_ns,0.005336
+rte_core-drop,hold_slack_ns,0.010406
 rte_core-drop,max_delays_ns,0.941
 rte_core-drop,period_ns,0.941
-rte_core-drop,power_mw,78.7989
-rte_core-drop,setup_slack_ns,0.08258
+rte_core-drop,power_mw,78.8189
+rte_core-drop,setup_slack_ns,0.082752
 rte_core-drop,synth_cells,2066
 rte_core-drop,timed_endpoints,7031
-rte_core-drop,wire_length_um,87962.9
+rte_core-drop,wire_length_um,87973.8
 rte_scene-base,bench_latency_cycles,36
 rte_scene-base,bench_latency_spread_cycles,0
 rte_scene-base,bench_samples_per_cycle,1

@@ -9,143 +9,154 @@ levels: the top `rte_core`, one scene partition `rte_scene` and four channel par
 the azimuth-only base, and the final revision, which adds elevation steering and is built from
 the base's sources by the patch set in `eco/drop`.
 
-![Routed top level of the final revision with the scene partition and four channel partitions, top cells coloured by unit](runs/rte_core_drop_final.png)
+![Routed top level of the final revision with the scene partition and four channel partitions, top cells coloured by unit](runs/rte_core_drop_run17_final.png)
 
-The picture shows the routed top level of the final revision (run 16 in `runs/index.rst`), with
-the partitions as blocks and the top's cells coloured by unit. The base's top is
-`runs/rte_core_final.png` (run 15). The partitions' pictures are `runs/rte_channel_final.png`
-and `runs/rte_channel_drop_final.png` for the channel of each revision, and
-`runs/rte_scene_final.png` for the scene, whose layout both revisions share.
+The picture shows the routed top level of the final revision (run 17 in `runs/index.rst`, its
+second build of the top), with the partitions as blocks and the top's cells coloured by unit.
+The base's top of run 17 is `runs/rte_core_run17_final.png` (runs 15 and 16's tops are
+`runs/rte_core_final.png` and `runs/rte_core_drop_final.png`). The partitions' pictures are
+`runs/rte_channel_run17_final.png` for the base's channel of run 17,
+`runs/rte_channel_drop_final.png` and `runs/rte_channel_final.png` for the channels of runs 16
+and 15 (run 17's final channel repeats run 16's), and `runs/rte_scene_final.png` for the scene,
+whose layout both revisions share.
 
-**The base is signed off and released; the final revision passes sign-off but one own check
-misses.** `signoff run --record` gave SIGNOFF PASS at `rte_channel`, `rte_scene` and `rte_core`
-of the base (run 15) and SIGNOFF PASS at every level of the final revision (run 16), and
-`scripts/compare_layouts.tcl` found both revisions identical in outline, pins and macro and
-partition placement at every level. The project's own checks passed on the base; on the final
-revision, flat timing of the top with its partitions misses hold by 1.1 ps at FF on one path
-from the scene into the top (FLAT TIMING FAIL), while scan, reset and targets pass. `signoff
-run --release` gave SIGNOFF PASS at every level of the base and SIGNOFF PASS at the channel and the scene (the top's release run had not finished when this commit was made) of the final
-revision.
+**Both revisions are signed off and released.** In run 17 (`runs/both_revisions.rst`), both
+revisions were built from a clean checkout in one clone and one build folder. `signoff run
+--record` gave SIGNOFF PASS at `rte_channel`, `rte_scene` and `rte_core` of each revision,
+`signoff run --release` gave SIGNOFF PASS at every level of each revision, the project's own
+checks (scan shift, four-state reset simulation, flat timing of the top with its partitions,
+targets) passed on both, and `scripts/compare_layouts.tcl` found the revisions identical in
+outline, pins and macro and partition placement at every level. `make handoff` and `make
+handoff-drop` built the hand-off set of each revision, and each passed its check.
 
-The final revision's flow now repairs that miss with a third ECO round on its routed top
-(`flow/flat_hold.tcl`, *Malton-RTE Echo-Synthesis Core: Block Specification*, section 15).
-Run 17, one `make -j4 signoff` of both revisions from a clean checkout at commit `7260c7b`,
-was stopped before either top was built (`runs/both_revisions.rst`): the channel and the scene
-of both revisions were built again (the final revision's scene carried over after its proof) and
-passed `signoff run --record` and `signoff run --release`, and the final revision's top, with
-the new round, had not yet run. The final revision's channel and the base's scene repeated
-runs 16 and 15 figure for figure; the base's channel did not (Status). The figures in the tables below stay those of runs 15 and 16, whose tops were built
-on those partitions.
+Run 17 began as one `make -j4 signoff` at commit `7260c7b`, which was stopped after 5 h and
+resumed target by target in the same build folder (Release 1.0). The final revision's top
+was built twice: with one flat hold round (`flow/flat_hold.tcl`) it signed off but its flat
+timing missed hold by 2.9 ps at FF on a register that the round had not touched, so commit
+`8e847e2` repeats the round until it finds nothing to repair, and the second build, from the
+same second ECO round's database, passed everything.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. The base is released with it; the final
-revision is delivered with it but is not released while its flat timing misses (Status). The
-figures come from two builds in one clone and one build folder:
+Release 1.0 is the commit that carries this section. Both revisions are released with it. The
+figures come from run 17, in one fresh clone of the repository with an empty build folder:
 
-- Run 15, the base: one `make -j3 signoff` from a clean checkout at commit `a9fe537`, 6 h 40 min
-  on a machine shared with trial runs. The base's stage inputs (RTL, constraints, frozen
-  floorplans, flow scripts) are the same at the release commit: a make at commits `7d018de`,
-  `925efb3` and `f173e7d` ran the top's tree step again (its stamp lists
-  `flow/balance.tcl`, edited and restored in between) and each time wrote a `cts.odb` with the
-  MD5 sum of run 15, so no later stage ran.
-- Run 16, the final revision: built by the same Makefile's targets (`drop-gds-rte_channel`,
-  `drop-scene`, `drop-gds-rte_core`, `signoff-drop-rte_channel`, `signoff-drop-rte_scene`, the
-  top's sign-off run and `make -C build/drop checks`) in that build folder, since each
-  `[frozen]` table starts from the base's signed-off databases. The channel and scene were built at
-  `7d018de`, the top at `f173e7d`.
+- `make -j4 signoff` at commit `7260c7b` from 13:46, stopped at 18:47 with both revisions'
+  partitions built, signed off (`--record`) and released (`--release`).
+- In the same folder, target by target: both tops to GDS, the base's scene's recorded run
+  again (its folder had been emptied), the tops' recorded and release runs, `make checks` and
+  `make -C build/drop checks`, `make abstracts`, `make compare`, `make handoff` and `make
+  handoff-drop` (the run record, section 9, lists the commands).
+- At 22:00 the clone moved to `8e847e2`, whose flat hold rounds built the final revision's top
+  again from its second ECO round's database; that top's recorded sign-off run, its own checks
+  (scan shift, reset check of `final.v`, flat timing, targets), the comparison and its hand-off
+  set ran again on it. The clone then moved to `0fe1e37`, which makes the final revision's
+  target check hold its channel to the final revision's sizing; that check and the top's release
+  run ran again there.
 
-One `make signoff` of both revisions from a clean checkout has not yet run in one piece: the
-base's part took 6 h 40 min (run 15), and the final revision's part about 4 h in run 16
-(channel 1 h 42 min, top 1 h 1 min, its sign-off run 76 min, checks about 45 min). Run 17
-started one with `-j4`, which builds the final revision's channel beside the base's
-partitions, and was stopped after 5 h 1 min, 13:46 to 18:47 (`runs/both_revisions.rst`). Its
-longest chain is the base's scene, the final revision's top after it, and that top's sign-off
-run: the scene alone took 4 h 28 min to its views beside the two channels and a CI check
-(detailed route 2 h 3 min, the two ECO rounds 1 h 6 min and 52 min), so a whole run takes
-about seven hours or more on this machine; that figure is an estimate from run 17's stages, not
-a measurement.
+No stage input of the base changed between `7260c7b` and the release commit: the later
+commits touch `flow/flat_hold.tcl`, which only the final revision's top runs, the Makefile's
+final-revision settings, the target check's bar, and the documents. In the clone at `0fe1e37`,
+`make gds abstracts` ran no stage of the base (every stage stamp matched its inputs' content),
+and `make drop-gds` copied and patched the final revision's tree again and ran none of its
+stages.
 
-`signoff run --release` (each in a folder of its own, after the recorded runs):
+One `make signoff` of both revisions has not run from start to end in one invocation. From the
+stage times of run 17, one uninterrupted `make -j4 signoff` is estimated at about 8 h on
+this machine (the base's scene alone took 4 h 28 min to its views beside the two channels and a
+CI check); that figure is an estimate, not a measurement.
+
+`signoff run --release` (each in a folder of its own, after the recorded run of its level or,
+for the scenes, 20 s after it):
 
 | Level         | Base                          | Final revision                |
 |---------------|-------------------------------|-------------------------------|
 | `rte_channel` | SIGNOFF PASS, 29 checks       | SIGNOFF PASS, 30 checks       |
 | `rte_scene`   | SIGNOFF PASS, 29 checks       | SIGNOFF PASS, 30 checks       |
-| `rte_core`    | SIGNOFF PASS, 30 checks       | not finished when this commit was made |
+| `rte_core`    | SIGNOFF PASS, 30 checks       | SIGNOFF PASS, 31 checks       |
 
-The base's release runs were made at commit `7d018de` on run 15's databases, the final
-revision's partitions at `925efb3` and its top at `f173e7d`, on run 16's. The final
-revision's runs count `frozen` among their checks, which the base's configurations do not have.
+The partitions' and the base top's release runs were made at commit `7260c7b`, the final
+revision's top's at `0fe1e37`, all on run 17's databases (the final revision's top from its
+second build). The final revision's runs count
+`frozen` among their checks, which the base's configurations do not have.
 
-Hand-off: `make handoff` and `make handoff-drop` built the set of each revision (GDS, netlist,
-SPEF at SS, TT and FF, LEF, Liberty at SS, TT and FF, stand-alone SDC of each mode read back in
-a clean timer session, outline DEF, pin table, and the partitions' port budgets). The checks
-passed on all 47 files of each revision (HANDOFF CHECK PASS: 47 of 47 in build/handoff/base and in build/handoff/drop; each of the six SDC read-backs and three pin read-backs of each revision passed).
+Hand-off: `make handoff` and `make handoff-drop` built the set of each revision from run 17's
+databases (GDS, netlist, SPEF at SS, TT and FF, LEF, Liberty at SS, TT and FF, stand-alone SDC
+of each mode read back in a clean timer session, outline DEF, pin table, and the partitions'
+port budgets). The check passed on all 47 files of each revision (HANDOFF CHECK PASS: 47 of 47
+in `build/handoff/base` at 22:13 and in `build/handoff/drop` at 23:00, the latter from the
+final revision's second top build), and each of the six SDC read-backs and three pin
+definition read-backs of each revision passed.
 
 ## Targets and results
 
 The targets of the specification are listed below with the measured results of both
 revisions, base first. Figures marked RTL come from the testbench on the RTL
 (`+test=workload`); the final revision's bench gives the same three figures in its sign-off
-runs. The others come from the whole recorded sign-off runs, run 15 for the base and run 16 for
-the final revision, on extracted parasitics, except the utilizations, which the flow reports
-and the own target check repeats.
+runs. The others come from the whole recorded sign-off runs of run 17 (the final revision's
+top from its second build), on extracted parasitics, except the utilizations, which the flow
+reports and the own target check repeats.
 
-| Target                               | Specification                         | Base (run 15)                                             | Final revision (run 16)                                   |
+| Target                               | Specification                         | Base (run 17)                                             | Final revision (run 17)                                   |
 |--------------------------------------|---------------------------------------|-----------------------------------------------------------|-----------------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +22.4 ps, scene +8.6 ps, top +143.7 ps            | channel +31.6 ps, scene +8.6 ps, top +82.6 ps            |
-| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +7.3 ps, scene +1.1 ps, top +10.2 ps              | channel +6.2 ps, scene +1.1 ps, top +5.3 ps              |
+| Core clock, setup at SS 0.63 V 100 C | 941 ps (1.0625 GHz), 5% OCV, 28 ps    | channel +22.9 ps, scene +8.6 ps, top +161.5 ps            | channel +31.6 ps, scene +8.6 ps, top +82.8 ps            |
+| Hold at SS and FF, every mode        | 8 ps uncertainty, 5% OCV              | channel +7.8 ps, scene +1.1 ps, top +7.4 ps               | channel +6.2 ps, scene +1.1 ps, top +10.4 ps               |
+| Flat timing, top with partitions     | setup and hold met                    | setup +8.6 ps at SS, hold +0.9 ps at FF                   | setup +8.6 ps at SS, hold +1.1 ps at FF                   |
 | APB clock                            | 10 ns, asynchronous                   | met in both modes at every level                          | met in both modes at every level                          |
 | Throughput                           | 1 sample per cycle on every output    | 1.0 (RTL)                                                 | 1.0                                                       |
 | Latency at minimum delay             | at most 44 cycles (36 planned)        | 36 (RTL)                                                  | 36                                                        |
 | Latency spread across outputs        | 0 cycles                              | 0 (RTL)                                                   | 0                                                         |
 | Port budgets                         | 380 ps in, 425 ps out, APB 4.0 ns     | met in both modes at every level                          | met in both modes at every level                          |
-| Port skew (5% of the period)         | 47.05 ps at SS, TT and FF             | top 31.0 / 33.9 / 35.3 ps; channel 18.4; scene 28.4       | top 28.0 / 28.5 / 32.3 ps; channel 12.3; scene 28.4       |
-| Placed cells                         | about 121,000                         | 146,221 after trees, repair and ECO (top 3,197 own)       | 151,960 after trees, repair and ECO (top 3,216 own)                         |
+| Port skew (5% of the period)         | 47.05 ps at SS, TT and FF             | top 39.6 / 40.2 / 40.1 ps; channel 17.3; scene 28.4       | top 27.9 / 28.7 / 32.6 ps; channel 12.3; scene 28.4       |
+| Placed cells                         | about 121,000                         | 146,246 after trees, repair and ECO (top 3,214 own)       | 151,977 after trees, repair and ECO (top 3,233 own)       |
 | Utilization, both partitions         | 56% with the final revision           | channel 57.9%, scene 62.1% final                          | channel 57.2% placed, 60.1% final; scene 62.1% final     |
 | SLVT share at each level             | at most 32% (25% planned)             | channel 1.6%, scene 4.5%, top 0.1%                        | channel 1.7%, scene 4.5%, top 0.1%                        |
 | Static IR drop per rail              | 3% (1.5% top, 1.5% partition)         | channel 0.71%, scene 0.49%, top 1.48% (79.0 mW)           | channel 0.47%, scene 0.49%, top 1.48% (78.8 mW)             |
 | Outline (frozen)                     | rectangle about 1.5:1, channels 10 um | 189.97 x 287.55 um (54,626 um2), 1.514:1, spine 9.72 um   | the same, compared at every level                         |
 | DRC and LVS                          | clean                                 | DRC 0 and LVS pass at every level                         | DRC 0 and LVS pass at every level                         |
 
-The base channel's port skew was given as 19.6 ps in earlier versions of this file; run 15's
-report gives 18.4 ps at SS. The channel's utilization with the final revision is 57.2% after
-placement against the specification's starting figure of 56%, and 60.1% once the tree, hold
-buffers and ECO are in; the scene's netlist and layout are the base's.
+Port skew is given at SS, TT and FF for the top and at SS for the partitions, in the functional
+mode. The base's top skew is the core reset synchronizer's second register, 40 ps ahead of the
+mean of the top's port registers; in run 15 it was 31.0 / 33.9 / 35.3 ps. The channel's
+utilization with the final revision is 57.2% after placement against the specification's
+starting figure of 56%, and 60.1% once the tree, hold buffers and ECO are in; the scene's
+netlist and layout are the base's. The base's channel did not repeat run 15 (Status), so
+the base's figures differ from run 15's by a few picoseconds and cells.
 
 ## Sign-off verdicts
 
-| Level         | Base (run 15)               | Final revision (run 16)       |
+| Level         | Base (run 17)               | Final revision (run 17)       |
 |---------------|-----------------------------|-------------------------------|
 | `rte_channel` | SIGNOFF PASS, 28 checks     | SIGNOFF PASS, 29 checks       |
 | `rte_scene`   | SIGNOFF PASS, 28 checks     | SIGNOFF PASS, 29 checks       |
-| `rte_core`    | SIGNOFF PASS, 29 checks     | SIGNOFF PASS, 30 checks |
+| `rte_core`    | SIGNOFF PASS, 29 checks     | SIGNOFF PASS, 30 checks       |
 
 The final revision's runs add the `frozen` check: each layout keeps the ports, pin shapes, pin
 order and outline of the base's signed-off database (the scene's table starts from the base's
 DEF, since its layout is the base's). The final revision's channel was placed and routed
-again in the frozen outline (5,010 cells added, 3,580 removed against the base's layout); the
+again in the frozen outline (5,010 cells added, 3,582 removed against the base's layout); the
 scene was carried over after `make drop-scene-equiv` proved its netlist equal to the base's
-(16,832 of 16,832 points); the top was built again on the final revision's partition views.
+(16,832 of 16,832 points); the top was built again on the final revision's partition views
+(135 cells added, 116 removed, 152 resized and 2,573 moved against the base's top).
 
-The project's own checks: scan shift through every chain at every level, the four-state
-reset simulation on the RTL, synthesized and final netlists of every level, and the target
-check pass on both revisions. Flat timing of the top with all five partitions, in both modes at
-SS, TT and FF, passes on the base (setup +8.6 ps at SS, hold +1.1 ps at FF; run 15) and fails on
-the final revision: setup +8.6 ps at SS, hold -1.1 ps at FF on the path from the scene's
-`rec_index[3]` to the top's `channel_rec_index[11]` register (run 16).
+The project's own checks pass on both revisions: scan shift through every chain at every
+level, the four-state reset simulation on the RTL, synthesized and final netlists of every
+level, flat timing of the top with all five partitions in both modes at SS, TT and FF, and the
+target check (run 17 record, section 5). The final revision's worst flat hold is +1.1 ps at FF
+inside the scene (its worst path across a partition boundary +5.2 ps); the base's is +0.9 ps at
+FF from the scene's `tap_phase[63]` to the top's `channel_tap_phase[255]` register.
 
 `make compare` found each level's final databases of both revisions identical in die and core
 outline, every signal and supply pin (name, layer, shape, edge) and every macro and partition
 instance (master, origin, orientation): 262 pins and 1 SRAM in the channel, 231 pins and 4 SRAMs
-in the scene, 367 pins and 5 partitions at the top (run 16; LAYOUT COMPARISON PASS at each
+in the scene, 367 pins and 5 partitions at the top (run 17; LAYOUT COMPARISON PASS at each
 level).
 
-The top's clock tree is the one designed in the specification's clock tree section. In the
-final revision the channels stand 10.9 ps after the top's registers at SS (the base's 7.6 ps),
-and the final revision's flow gives the core reset synchronizer one step ahead of each of its
-two registers (`eco/drop/flow.patch`; run 16 record, section 3).
+The top's clock tree is the one designed in the specification's clock tree section. In run 17
+the final revision's channels stand 10.8 to 10.9 ps after the top's registers at SS (the base's
+7.3 to 7.4 ps) and the scene 2.9 ps (2.7 ps), from the tree step's `cts_balance.txt`; the final
+revision's flow gives the core reset synchronizer one step ahead of each of its two registers
+(`eco/drop/flow.patch`; run 16 record, section 3).
 
 ## RTL freeze
 
@@ -161,35 +172,29 @@ revision at 56% and a 4.32 um strip for the stream inputs' port buffers west of 
 Closed: the block specification, the interface with its register map and
 collision outcomes, the design review with its nineteen findings, the reference model, the RTL
 of every level with eight scatterers, the testbench (its twelve runs pass on the RTL, and the
-mutant and coverage bars are met at every level), the layout and sign-off of every level of both
-revisions, the comparison of the revisions, the hand-off set of each revision, and the release
-runs of the base. The
-outline, pins and macro placement of every level are frozen in `flow/frozen` and read back by
-the floorplan of both revisions. The registers run drives `DROPPED_TRIGGERS` to its limit of
-65,535 and checks that it holds there and clears.
+mutant and coverage bars are met at every level), the layout, sign-off and release runs of
+every level of both revisions, the project's own checks on both, the comparison of the
+revisions, and the hand-off set of each revision. The outline, pins and macro placement of
+every level are frozen in `flow/frozen` and read back by the floorplan of both revisions. The
+registers run drives `DROPPED_TRIGGERS` to its limit of 65,535 and checks that it holds there
+and clears.
 
 Open:
 
-- Flat timing of the final revision's top with its partitions misses hold by 1.1 ps at FF (func
-  and shift) on one path, `u_scene/rec_index[3]` to the top's `channel_rec_index[11]` register
-  (run 16 record, section 5). The top met it on the partitions' views. The repair is now a third
-  ECO round of the final revision's top, `flow/flat_hold.tcl`, which puts a hold cell on each of
-  the top's own endpoints that flat timing lists below 5 ps. Run 17 was stopped before the
-  final revision's top was built, so the round has not yet run in a recorded build. Until a
-  build with the round is signed off and its flat timing passes, the final revision is not
-  released.
-- One `make signoff` of both revisions from a clean checkout was not run in one piece (Release
-  1.0 above): the base's part ran as run 15, the final revision's part as run 16 in the same
-  build folder, and run 17, which started one, was stopped before the final revision's top
-  was signed off.
+- One `make signoff` of both revisions has not run from start to end in one invocation (Release
+  1.0 above): run 17 was stopped after 5 h and resumed by hand, and its final revision's top was
+  built again after a flow change.
 - The base's channel did not repeat run 15 in run 17 from unchanged inputs: global routing's
   repair gave hold +16.2 ps at SS where runs 11 and 15 gave +16.4 ps, and the routed channel
   differs (31,163 cells, setup +22.9 ps, hold +7.8 ps at FF, still signed off). The cause was
-  not found (run 17 record, section 2).
+  not found (run 17 record, section 2). The base's top of run 17 differs from run 15's with it.
+- Flat hold at FF has little margin in both revisions: +0.9 ps on the base's scene-to-top
+  paths, which its flow does not repair against flat timing, and +1.1 ps inside the scene in
+  both. The top met hold on the partitions' views by +7.4 ps (base) and +10.4 ps (final).
 - The final revision's top differs from the base's flow by one patch, `eco/drop/flow.patch`,
-  which names the two registers of the core reset synchronizer for a clock step. A rule that
-  decided the step from a measured lead was tried and could not tell the revisions apart on
-  estimates before routing (run 16 record, section 3).
+  which names the two registers of the core reset synchronizer for a clock step and turns on
+  the flat hold rounds. A rule that decided the step from a measured lead was tried and could
+  not tell the revisions apart on estimates before routing (run 16 record, section 3).
 - Eight mutants survive, listed below. None changes a port or a register, so the bench cannot
   catch them.
 
