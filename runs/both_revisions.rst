@@ -247,7 +247,7 @@ The hold cells of the rounds lift hold on the views too: +10.4 ps at FF against 
 
 Base (``make checks``; the top's reset check, flat timing and targets ran again with ``make
 check-reset-rte_core check-flat-timing check-targets`` after the first attempt's top reset check
-was stopped by mistake)::
+was ended before it finished)::
 
     SCAN SHIFT PASS: rte_channel, rte_scene, rte_core
     RESET CHECK PASS: RTL, synth.v and final.v of rte_channel, rte_scene, rte_core
@@ -382,7 +382,7 @@ sessions for flat timing. The phony ``make signoff-levels signoff-drop-levels`` 
 resume, since it runs every partition's sign-off again.
 
 One ``make signoff`` of both revisions in one piece did not run: this one was stopped at 18:47
-and resumed by hand. From 13:46 to 00:03, with nothing running from about 19:25 to 19:40 and
+and resumed target by target. From 13:46 to 00:03, with nothing running from about 19:25 to 19:40 and
 with the final revision's top built twice, everything took 10 h 17 min on 15 cores shared with
 CI checks and the release runs. The longest chain was the base's scene (4 h 28 min to its
 views), then the tops (each about 1 h to detailed routing and 45 min of ECO rounds; the

@@ -182,7 +182,7 @@ and clears.
 Open:
 
 - One `make signoff` of both revisions has not run from start to end in one invocation (Release
-  1.0 above): run 17 was stopped after 5 h and resumed by hand, and its final revision's top was
+  1.0 above): run 17 was stopped after 5 h and resumed target by target, and its final revision's top was
   built again after a flow change.
 - The base's channel did not repeat run 15 in run 17 from unchanged inputs: global routing's
   repair gave hold +16.2 ps at SS where runs 11 and 15 gave +16.4 ps, and the routed channel
