@@ -259,7 +259,7 @@ check-floorplan-bad: place-rte_channel
 	grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/rte_channel/check_floorplan_bad.log
 	@echo "check_floorplan.tcl fails the damaged channel as expected"
 
-ci: design-bench place-rte_channel early check-floorplan check-floorplan-bad compare-bad
+ci: design-bench place-rte_channel early check-floorplan check-floorplan-bad compare-bad props props-bad
 
 # Both revisions from a clean build to GDS, the command on each level, the
 # project's own checks on each, then the comparison of their layouts. Run with
@@ -414,6 +414,7 @@ handoff-check-bad: handoff
 
 # Scan shift, reset, flat timing and targets (make checks)
 include scripts/checks.mk
+include scripts/props.mk
 
 # Final revision tree, layout and sign-off (make drop-tree, drop-gds, drop-checks)
 include eco/drop.mk

@@ -64,7 +64,11 @@ stages.
 One `make signoff` of both revisions has not run from start to end in one invocation. From the
 stage times of run 17, one uninterrupted `make -j4 signoff` is estimated at about 8 h on
 this machine (the base's scene alone took 4 h 28 min to its views beside the two channels and a
-CI check); that figure is an estimate, not a measurement.
+CI check); that figure is an estimate, not a measurement. The detailed router's CPU times put a
+floor under it: at the best parallel speed-up measured at eight threads, the scene's routing
+and the final revision's top after it need about 6 h even on a free machine, and jobs here are
+stopped after at most 6 h (run record, section 9). A stopped run resumes where it ended, since
+every stage is redone only when its inputs' content changes.
 
 `signoff run --release` (each in a folder of its own, after the recorded run of its level or,
 for the scenes, 20 s after it):
@@ -195,14 +199,18 @@ Open:
   which names the two registers of the core reset synchronizer for a clock step and turns on
   the flat hold rounds. A rule that decided the step from a measured lead was tried and could
   not tell the revisions apart on estimates before routing (run 16 record, section 3).
-- Eight mutants survive, listed below. None changes a port or a register, so the bench cannot
-  catch them.
+- Eight mutants survive the sign-off command's check, listed below. None changes a port, so
+  the sign-off bench cannot catch them. The project's property bench, which binds assertions
+  into the RTL, catches each of them, but the command does not count it. The lost reset of
+  channel mutant 21 shows only from an all-ones start, because no run resets the core while a
+  steering pass is in flight.
 
 ### Mutant survivors
 
 The scores below are from `signoff run --only bench,mutants` on commit `f367589` for each level.
 They equal those of the same run on commit `9c2565f`, before the dropped-trigger count was added,
-with the same survivors.
+with the same survivors. The recorded sign-off runs of run 17 list the same survivors at every
+level of both revisions (the final revision's channel numbers the lost reset 23, not 21).
 
 | Level         | All modules      | Control logic  | Survivors     |
 |---------------|------------------|----------------|---------------|
@@ -210,11 +218,9 @@ with the same survivors.
 | `rte_scene`   | 29 of 30, 96.7%  | 19 of 20, 95%  | 27, 97        |
 | `rte_channel` | 28 of 30, 93.3%  | 18 of 20, 90%  | 8, 21, 95, 97 |
 
-An assertion inside the design cannot catch them either. Sign-off refuses a bench that names
-`dut.` or uses `bind`, and it runs every mutant on a flat netlist of its level, read without the
-RTL's assertions, so neither the clock-gate wrappers nor the scheduler's scan exist there by name.
-The following table gives the reason that each survivor stays hidden, found from the RTL and not
-proved.
+Sign-off refuses a bench that names `dut.` or uses `bind`, and it runs every mutant on a flat
+netlist of its level, read without the RTL's assertions. The following table gives the reason
+that each survivor stays hidden from the ports, found from the RTL and not proved.
 
 | Level         | Mutant | Change                                                  | Why the ports and registers do not show it |
 |---------------|--------|---------------------------------------------------------|--------------------------------------------|
@@ -225,6 +231,43 @@ proved.
 | `rte_channel` | 8, 95  | result gate of scatterer 7 always open (`SE` stuck at 1, or the index compare stuck at 1) | The result register reloads from the last steering stage. That stage holds scatterer 7's values from the end of each pass until the next pass, so the commit at T + 256 takes the right values. |
 | `rte_channel` | 97     | `final_valid` stuck at 1                                | The result register that the final index selects reloads the values that it already holds. |
 | `rte_channel` | 21     | no reset on `partial_valid`                             | It takes the reset `fetch_valid` one cycle later, so it can open the last stage's gate for one cycle in reset, while `final_valid` stays 0 and no result register loads. |
+
+### Property bench
+
+`make props` runs the twelve runs of the bench with the assertions of `tb/props/rte_props.sv`
+bound into the RTL, each from an all-zeros and an all-ones start, and `make props-bad` applies
+each survivor as a patch (`tests/cases/mutants`) to a copy of the RTL and requires the run to
+fail on the named property. Both are part of `make ci`. `make props-drop` runs the first on the
+final revision's tree. The table below gives the property that catches each survivor and the
+share of the 24 runs that catch it, from `make props props-bad` on 22 December (PROPERTY BENCH
+PASS and MUTANT PROPERTIES PASS). `make props-drop` gave PROPERTY BENCH PASS on the same day.
+
+| Survivor      | Property               | What it requires                                                    | Runs that catch it |
+|---------------|------------------------|---------------------------------------------------------------------|--------------------|
+| core 95       | `antenna_gate_reset`   | the steering and amplitude gates of every antenna open in reset      | 24 of 24           |
+| core 106      | `scan_start`           | the prefetch scan leaves its idle state only with `prefetch_start`  | 24 of 24           |
+| scene 27      | `tap_load_reset`       | `load_enable` of every tap is 0 after a reset cycle                  | 24 of 24           |
+| scene 97      | `prefetch_issue_wait`  | a prefetch read is issued only while the scan waits for it           | 24 of 24           |
+| channel 8     | `clock_gate_pulse`     | every gate pulses in a cycle exactly when its enable or `scan_en` was high | 24 of 24     |
+| channel 95    | `result_gate_select`   | a result gate opens only with `final_valid` and its own index, one gate at a time | 22 of 24 |
+| channel 97    | `steering_stage_valid` | each stage valid flag repeats the one before it a cycle later, 0 after reset | 24 of 24  |
+| channel 21    | `steering_stage_valid` | the same                                                            | 12 of 24, all from ones |
+
+The property `prefetch_count` (at most eight prefetch reads after each `prefetch_start`) is the
+assertion on the fetch count. It also catches core 106 and scene 97, but it fires after
+`scan_start` and `prefetch_issue_wait`, and the first failure ends a run. Its weaknesses are
+these:
+
+- `antenna_gate_reset` and `tap_gate_reset` restate the RTL's enable expressions. The
+  register-value properties beside them (`antenna_register_reset`, `tap_register_reset`) check
+  the outcome.
+- The bench holds `scan_en` at 0, so the half of `clock_gate_pulse` that opens every gate while
+  `scan_en` is high is not exercised on the RTL. The own scan shift check opens every gate of
+  every chain with `scan_en` on the netlists of each level.
+- Channel 95 is not caught in `reset_pulses`, which has no steering pass, and channel 21 only
+  from the all-ones start (Status above).
+- The property bench runs outside the sign-off command, so the scores in the first table stay
+  as they are.
 
 ## Tools
 
@@ -243,8 +286,10 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 
 | Command                  | What it does                                                                                                                               |
 |--------------------------|--------------------------------------------------------------------------------------------------------------------------------------------|
-| `make ci`                | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks, the floorplan check and the comparison's bad case |
+| `make ci`                | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks, the floorplan check, the comparison's bad case, and the property bench on the RTL and its mutants |
 | `make -j4 signoff`       | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them (hours)       |
+| `make props`             | runs the bench with the properties of `tb/props/rte_props.sv` bound into the RTL, from all-zeros and all-ones starts                  |
+| `make props-bad`         | applies each mutant survivor of `tests/cases/mutants` to a copy of the RTL and requires its property to fail                             |
 | `make cases`             | regenerates the test vectors in `tests/cases/` from the model                                                                              |
 | `make handoff`           | builds and checks the base hand-off set of every level: GDS, netlist, SPEF, LEF, Liberty, stand-alone SDC, outline DEF, pin table, budgets |
 | `make handoff-drop`      | the same for the final revision, from the databases of `build/drop/build`                                                                  |
