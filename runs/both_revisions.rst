@@ -361,7 +361,7 @@ revision's, its top from the second build::
 
 Each revision's six stand-alone SDC files (two modes of three levels) read back in a clean
 timer session with SDC READBACK PASS, and its three outline DEF and pin tables with PIN
-DEFINITION PASS. ``make handoff-check-bad`` was not run on these sets.
+DEFINITION PASS. ``make handoff-check-bad`` ran later on the base's set (section 10).
 
 9 Running Time and What Was Not Run
 ===================================
@@ -390,8 +390,30 @@ final revision's flat hold rounds 35 min in its second build), then the final re
 sign-off run (48 min beside its release run) and its own checks. From these stage times, one
 uninterrupted ``make -j4 signoff`` is estimated at about 8 h; that is an estimate, not a measurement.
 
-Not run: ``make signoff`` from start to end in one invocation; ``make handoff-check-bad``,
-``make checks-bad`` and ``make compare-bad`` on this run's databases (CI runs ``compare-bad``).
+The detailed router's own CPU times bound the chain from below. The table gives the CPU and
+elapsed times that the router reports at the end of each routing pass (``DRT-0267``, its
+largest line in each log), all at eight threads.
+
+==================  =================  =================  =================
+Pass                Channel (base)     Scene              Top (base)
+==================  =================  =================  =================
+Detailed route      5.59 h / 1.58 h    10.38 h / 1.94 h   2.08 h / 0.41 h
+First ECO round     3.65 h / 0.59 h    6.74 h / 1.02 h    2.20 h / 0.38 h
+Second ECO round    no route           5.43 h / 0.75 h    2.06 h / 0.31 h
+==================  =================  =================  =================
+
+The best ratio of CPU to elapsed time seen at eight threads is 7.2 (the scene's second round,
+with the machine nearly free). At that ratio the scene's three routing passes alone take 3.1 h.
+With its 24 min to global routing, the final revision's top after it (about 1 h 25 min to its
+second ECO round and 35 min of flat hold rounds), that top's sign-off run (about 40 min) and
+its own checks, an uninterrupted run needs about 6 h even with every other job out of its way.
+Jobs on this machine are stopped after at most 6 h, so ``make signoff`` in one piece cannot end
+here. A stopped run can be resumed, because every stage is redone only when the content of its
+inputs changes, and that is how this run was completed.
+
+Not run: ``make signoff`` from start to end in one invocation. ``make handoff-check-bad``,
+``make checks-bad`` and ``make compare-bad`` were run on this run's databases afterwards
+(section 10).
 
 ``runs/signoff.csv`` holds this run's figures for every level of both revisions (the final
 revision's top from its second build).
@@ -407,3 +429,32 @@ the final revision's second build:
 .. image:: rte_core_run17_final.png
 
 .. image:: rte_core_drop_run17_final.png
+
+
+10 Bad Inputs on This Run's Databases
+=====================================
+
+On 22 December, in the same clone at ``0fe1e37`` with no stage rebuilt, each own check was
+shown to fail a damaged copy of this run's databases: ``make checks-bad`` (00:50 to 00:59) and
+``make -C build/drop checks-bad`` (01:05 to 01:11) for the two revisions, ``make
+handoff-check-bad`` (00:59 to 01:05) on the base's hand-off set, and ``make compare-bad``
+(01:05). Each target ended as expected. The final revision's lines that differ from the
+base's are given beside them::
+
+    checks-bad          FAIL  chain 3 (core_clk): scan_out[3] never repeats scan_in[3]
+                        FAIL  unknown cfg_ack = x at 31994 ps
+                        FAIL  func SS: setup slack -200.9 ps       (final revision -209.0 ps)
+                        FAIL  func SS: hold slack -26.9 ps         (final revision -21.9 ps)
+                        FAIL  func FF: 2 nets without parasitics
+                        FAIL  SLVT share of cells, rte_channel: 40.6% of 31,163 against <= 32%
+                                                                   (final revision 40.9% of 32,591)
+                        every check fails its bad input
+    handoff-check-bad   HANDOFF CHECK FAIL: 45 of 47 files in build/handoff/damaged
+                        FAIL  design max slack -19.826 ps, original 22.932 ps
+                        PIN DEFINITION FAIL: port cfg_ack reads back with other shapes
+    compare-bad         FAIL pin rx0_tdata[3]: M4 126.480 6.096 126.576 6.120 east, reference ...
+                        FAIL macro u_pattern.u_macro: fakeram7_256x34 116.512 26.016 R0, reference ...
+                        LAYOUT COMPARISON FAIL
+
+``make handoff-check-bad`` damages the base's set only. The final revision's hand-off set has
+no bad case of its own, since both sets are written and checked by the same rules.
