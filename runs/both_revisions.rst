@@ -132,7 +132,9 @@ clock-tree database in a folder of its own, at eight threads, it wrote a ``grt.o
 same MD5 sum as the run's. Whether the clock-tree database already differed from run 15's,
 with the same figures, can't be told, since run 15's databases are not kept. The cause was not
 found, so the claim that a build repeats exactly at a fixed thread count holds for the final
-revision's channel and the base's scene in this run but not for the base's channel.
+revision's channel and the base's scene in this run but not for the base's channel. Run 18
+(``repeatability.rst``) later traced the difference to the mirroring step at the end of the
+clock tree stage.
 
 The base scene's recorded run was made again from 19:40 to 20:06, since its folder had been
 emptied: SIGNOFF PASS, 28 checks, with the same figures as its first run.

@@ -38,7 +38,8 @@ same second ECO round's database, passed everything.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Both revisions are released with it. The
+Release 1.0 is commit `6a8c6bb`. Both revisions are released with it. Later commits add the
+property bench, run records and documents, and change no RTL, constraint or flow script. The
 figures come from run 17, in one fresh clone of the repository with an empty build folder:
 
 - `make -j4 signoff` at commit `7260c7b` from 13:46, stopped at 18:47 with both revisions'
@@ -190,8 +191,13 @@ Open:
   built again after a flow change.
 - The base's channel did not repeat run 15 in run 17 from unchanged inputs: global routing's
   repair gave hold +16.2 ps at SS where runs 11 and 15 gave +16.4 ps, and the routed channel
-  differs (31,163 cells, setup +22.9 ps, hold +7.8 ps at FF, still signed off). The cause was
-  not found (run 17 record, section 2). The base's top of run 17 differs from run 15's with it.
+  differs (31,163 cells, setup +22.9 ps, hold +7.8 ps at FF, still signed off). The base's top
+  of run 17 differs from run 15's with it. Run 18 found the cause: the placer's mirroring step
+  at the end of the clock tree stage (`optimize_mirroring`) gives one of two databases from a
+  byte-identical input, also with one thread, and without the step three runs side by side gave
+  identical databases. The remedy (taking the step out, or an OpenROAD build in which it is
+  deterministic) changes every level's layout and needs a new run of both revisions, so it was
+  not made. Until then a rebuild can differ from the signed-off databases.
 - Flat hold at FF has little margin in both revisions: +0.9 ps on the base's scene-to-top
   paths, which its flow does not repair against flat timing, and +1.1 ps inside the scene in
   both. The top met hold on the partitions' views by +7.4 ps (base) and +10.4 ps (final).
