@@ -16,7 +16,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 DESIGN = "designs/rte_core.json"
-PROPERTIES = "tb/props/rte_props.sv"
+PROPERTIES = ["tb/props/rte_clock_gate_props.sv", "tb/props/rte_props.sv"]
 RUN_SECONDS = 120
 BUILD_SECONDS = 1800
 
@@ -26,7 +26,18 @@ STARTS = {"zeros": [], "ones": ["+verilator+rand+reset+1"]}
 
 WARNINGS = ["-Wno-fatal", "-Wno-LATCH", "-Wno-ZERODLY", "-Wno-WIDTHTRUNC", "-Wno-IMPLICITSTATIC"]
 
-# Property that must catch each mutant patch. Runs of None means all twelve.
+# The core's bench holds scan_en at 0, so the clock gate's own bench drives it
+UNIT = {
+    "rtl": ["rtl/rte_clock_gate.sv"],
+    "bench": ["rtl/sim/ICGx1_ASAP7_75t_R.v", "tb/props/rte_clock_gate_tb.sv"],
+    "top": "rte_clock_gate_tb",
+    "timescale": "1ns/1ps",
+    "runs": [("clock_gate_unit", [])],
+    "properties": ["tb/props/rte_clock_gate_props.sv"],
+}
+
+# Property that must catch each mutant patch. Runs of None means all of its
+# bench's runs, the core's twelve unless the row names the clock gate's bench.
 # A row with a miss reason is a listed miss. No run resets the core while a
 # steering pass is in flight, so channel_21 shows only from the all-ones start.
 MUTANTS = {
@@ -38,6 +49,7 @@ MUTANTS = {
     "channel_95": {"property": "result_gate_select",   "runs": None, "miss": None},
     "channel_97": {"property": "steering_stage_valid", "runs": None, "miss": None},
     "channel_21": {"property": "steering_stage_valid", "runs": None, "miss": None},
+    "clock_gate_scan": {"property": "clock_gate_pulse", "runs": None, "miss": None, "bench": "unit"},
 }
 
 
@@ -92,6 +104,7 @@ def read_design(root, name):
         "top": bench["top"],
         "timescale": bench.get("timescale", "1ns/1ps"),
         "runs": runs,
+        "properties": PROPERTIES,
     }
 
 
@@ -131,9 +144,11 @@ def build(root, rtl_root, design, folder, jobs):
     for name in design["bench"]:
         base = rtl_root if name.startswith("rtl/") else root
         bench_files += [str(base / found) for found in expand(base, [name])]
-    properties = root / PROPERTIES
-    if not properties.is_file():
-        raise CheckError(f"missing {PROPERTIES}")
+    properties = []
+    for name in design["properties"]:
+        if not (root / name).is_file():
+            raise CheckError(f"missing {name}")
+        properties.append(str(root / name))
 
     if folder.exists():
         shutil.rmtree(folder)
@@ -145,7 +160,7 @@ def build(root, rtl_root, design, folder, jobs):
                "--x-initial", "unique", "--x-assign", "unique", *WARNINGS,
                "--top-module", design["top"], "--prefix", "Vbench", "-o", "bench",
                "--output-split-cfuncs", "1000", "--Mdir", str(obj_dir),
-               *rtl_files, *bench_files, str(properties)]
+               *rtl_files, *bench_files, *properties]
     log = folder / "build.log"
     done = execute(command, log, root, BUILD_SECONDS)
     if done.returncode:
@@ -239,23 +254,30 @@ def run_set(pool, root, program, design, names, folder):
 # ============================================================================
 
 def check_clean(root, out, design, threads):
-    folder = out / "clean"
     started = time.time()
-    program = build(root, root, design, folder, threads)
-    print(f"built the bench with properties in {time.time() - started:.0f} s", flush=True)
+    with ThreadPoolExecutor(2) as pool:
+        core = pool.submit(build, root, root, design, out / "clean", threads)
+        unit = pool.submit(build, root, root, UNIT, out / "clean_unit", 1)
+        programs = [(design, core.result(), out / "clean"), (UNIT, unit.result(), out / "clean_unit")]
+    print(f"built the benches with properties in {time.time() - started:.0f} s", flush=True)
 
     failures = 0
+    expected = 0
+    count = 0
     with ThreadPoolExecutor(threads) as pool:
-        futures = run_set(pool, root, program, design, None, folder)
-        for (name, start), future in futures.items():
-            passed, reason, _, _ = future.result()
-            if passed:
-                print(f"PASS  run {name} from {start}", flush=True)
-            else:
-                failures += 1
-                print(f"FAIL  run {name} from {start}: {reason}", flush=True)
-    if len(futures) != len(design["runs"]) * len(STARTS):
-        raise CheckError(f"{len(futures)} runs started, {len(design['runs']) * len(STARTS)} expected")
+        for bench, program, folder in programs:
+            futures = run_set(pool, root, program, bench, None, folder)
+            expected += len(bench["runs"]) * len(STARTS)
+            count += len(futures)
+            for (name, start), future in futures.items():
+                passed, reason, _, _ = future.result()
+                if passed:
+                    print(f"PASS  run {name} from {start}", flush=True)
+                else:
+                    failures += 1
+                    print(f"FAIL  run {name} from {start}: {reason}", flush=True)
+    if count != expected:
+        raise CheckError(f"{count} runs started, {expected} expected")
     return failures == 0
 
 
@@ -279,7 +301,7 @@ def prepare_mutant(root, out, design, patch, jobs):
         reason = (failed or lines or [f"exit {done.returncode}"])[0]
         raise CheckError(f"the patch does not apply: {reason}; see {log}")
     try:
-        return build(root, copy, design, folder / "build", jobs)
+        return build(root, copy, UNIT if MUTANTS[patch.stem].get("bench") == "unit" else design, folder / "build", jobs)
     except CheckError as error:
         raise CheckError(f"build error, {error}")
 
@@ -339,7 +361,8 @@ def check_mutants(root, out, design, threads, patch_dir):
             if unknown:
                 results[name] = ("error", "the table names runs that the design lacks: " + ", ".join(sorted(unknown)))
                 continue
-            futures[name] = run_set(pool, root, program, design, selected, out / name)
+            bench = UNIT if MUTANTS[name].get("bench") == "unit" else design
+            futures[name] = run_set(pool, root, program, bench, selected, out / name)
         for name, runs in futures.items():
             outcomes = {key: future.result() for key, future in runs.items()}
             results[name] = verdict(MUTANTS[name], outcomes)

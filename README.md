@@ -240,12 +240,15 @@ that each survivor stays hidden from the ports, found from the RTL and not prove
 
 ### Property bench
 
-`make props` runs the twelve runs of the bench with the assertions of `tb/props/rte_props.sv`
-bound into the RTL, each from an all-zeros and an all-ones start, and `make props-bad` applies
-each survivor as a patch (`tests/cases/mutants`) to a copy of the RTL and requires the run to
-fail on the named property. Both are part of `make ci`. `make props-drop` runs the first on the
-final revision's tree. The table below gives the property that catches each survivor and the
-share of the 24 runs that catch it, from `make props props-bad` on 22 December (PROPERTY BENCH
+`make props` runs the twelve runs of the bench with the assertions of `tb/props` bound into the
+RTL, each from an all-zeros and an all-ones start. Because the bench holds `scan_en` at 0, a
+bench of the clock gate alone (`rte_clock_gate_tb`) drives its enable and `scan_en` at random
+under the same gate property. `make props-bad` applies each survivor as a patch
+(`tests/cases/mutants`) to a copy of the RTL and requires the run to fail on the named property.
+One more patch, which cuts `scan_en` from every clock gate, must fail the clock gate's bench.
+Both targets are part of `make ci`, and `make props-drop` runs the first on the final
+revision's tree. The table below gives the property that catches each survivor and the
+share of the runs that catch it, from `make props props-bad` on 22 December (PROPERTY BENCH
 PASS and MUTANT PROPERTIES PASS). `make props-drop` gave PROPERTY BENCH PASS on the same day.
 
 | Survivor      | Property               | What it requires                                                    | Runs that catch it |
@@ -258,18 +261,19 @@ PASS and MUTANT PROPERTIES PASS). `make props-drop` gave PROPERTY BENCH PASS on 
 | channel 95    | `result_gate_select`   | a result gate opens only with `final_valid` and its own index, one gate at a time | 22 of 24 |
 | channel 97    | `steering_stage_valid` | each stage valid flag repeats the one before it a cycle later, 0 after reset | 24 of 24  |
 | channel 21    | `steering_stage_valid` | the same                                                            | 12 of 24, all from ones |
+| `scan_en` cut | `clock_gate_pulse`     | (clock gate's bench) every gate opens while `scan_en` is high        | 2 of 2             |
 
 The property `prefetch_count` (at most eight prefetch reads after each `prefetch_start`) is the
 assertion on the fetch count. It also catches core 106 and scene 97, but it fires after
-`scan_start` and `prefetch_issue_wait`, and the first failure ends a run. Its weaknesses are
-these:
+`scan_start` and `prefetch_issue_wait`, and the first failure ends a run. The property bench
+has these weaknesses:
 
 - `antenna_gate_reset` and `tap_gate_reset` restate the RTL's enable expressions. The
   register-value properties beside them (`antenna_register_reset`, `tap_register_reset`) check
   the outcome.
-- The bench holds `scan_en` at 0, so the half of `clock_gate_pulse` that opens every gate while
-  `scan_en` is high is not exercised on the RTL. The own scan shift check opens every gate of
-  every chain with `scan_en` on the netlists of each level.
+- The core's bench holds `scan_en` at 0, so the half of `clock_gate_pulse` that opens a gate
+  while `scan_en` is high is exercised only on the clock gate's own bench, not inside the core.
+  The own scan shift check shifts every chain of each level's netlists with `scan_en` high.
 - Channel 95 is not caught in `reset_pulses`, which has no steering pass, and channel 21 only
   from the all-ones start (Status above).
 - The property bench runs outside the sign-off command, so the scores in the first table stay
