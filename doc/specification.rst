@@ -540,7 +540,14 @@ project's models start at 0 and return the old word on a read during a write, as
 do.
 
 Scan shift is checked by a simulation through every chain, and a short four-state simulation
-(Icarus) checks that no control output is unknown after reset. Neither has been run yet.
+(Icarus) checks that no control output is unknown after reset. Both passed at every level of
+both revisions in run 17.
+
+Properties bound into the RTL (``tb/props``) run with every run of the testbench. They require
+every clock gate to pulse exactly in the cycles when its enable or ``scan_en`` is high, the
+antennas' and taps' reset registers to clear in reset, the steering stage flags to follow each
+other, and the prefetch scan to start only with ``prefetch_start`` and to read only while it
+waits. A bench of the clock gate alone drives ``scan_en``, which the core's bench holds at 0.
 
 
 12 Floorplan and clocking
