@@ -8,54 +8,55 @@ Malton-RTE Echo-Synthesis Core: Design Review
 The architecture plan was worked through with concrete cases in ordinary operation, at limits,
 under errors and mode changes, and against its budgets. Each fault found is listed in the
 following table with its failing case, its severity, the fix now in the plan, and the bench run
-or flow run that covers it. Bench runs are named by their ``+test`` argument. They have been run
-on the RTL only, with N = 8.
+or flow run that covers it. Bench runs are named by their ``+test`` argument. They pass on the
+RTL with N = 8 and, in the sign-off command's gate-level simulation of run 17, on the synthesized
+and final netlists of every level of both revisions.
 
 ====  ========  ========================================  ========================================  ==========================
 Id    Severity  Failing case                              Fix                                       Covered by
 ====  ========  ========================================  ========================================  ==========================
 R1    serious   Core reset with the tables kept, swap,    Triggers are dropped and counted until    ``core_reset``, passes on
-                trigger at cycle 200, tap delay 1,800.    2,048 samples have been written after a   RTL, netlist not yet run
-                The tap replays phases from before the    core reset. A disabled record is sent
+                trigger at cycle 200, tap delay 1,800.    2,048 samples have been written after a   RTL and on the netlists
+                The tap replays phases from before the    core reset. A disabled record is sent     (run 17)
                 reset at full amplitude until about       with ``rec_amplitude`` 0.
                 cycle 1,840 on all outputs, and a
                 disabled record still plays.
 R2    serious   N = 12, taps 0 and 1 of one memory        Every memory read is offered to all of    ``near_delays`` at N = 8,
-                switch to delay 0. One free slot a frame  its taps, and every tap sees the          passes on RTL, netlist not
-                serves one of them, so the other plays    packer's write word. Free slots fetch     yet run. N = 12 not yet
-                phases 2,048 samples old for up to eight  only words written before the trigger,    run in the bench.
+                switch to delay 0. One free slot a frame  its taps, and every tap sees the          passes on RTL and on the
+                serves one of them, so the other plays    packer's write word. Free slots fetch     netlists (run 17). N = 12
+                phases 2,048 samples old for up to eight  only words written before the trigger,    not yet run in the bench.
                 samples.                                  all before the oldest of them can be
                                                           overwritten.
 R3    serious   A write raises its request at 0 ns and    The core is held in reset for 64          ``reset_pulses``, passes
-                ``core_rst_n`` is low from 6 to 12 ns.    ``core_clk`` cycles after its             on RTL, netlist not yet
-                The core performs and acknowledges the    synchronizer releases. The APB side       run
+                ``core_rst_n`` is low from 6 to 12 ns.    ``core_clk`` cycles after its             on RTL and on the netlists
+                The core performs and acknowledges the    synchronizer releases. The APB side       (run 17)
                 write after the reset, the APB side ends  raises a request only while its
                 with ``PSLVERR``, and the stale           synchronized acknowledge is low. An
                 acknowledge completes the next access     access that meets a core reset ends with
                 with no effect.                           ``PSLVERR``.
 R4    serious   Table A plays one scene and software      Each table has its own scene count,       ``scene_count``, passes on
-                loads twelve into B. A count of 12        written with the shadow table and         RTL, netlist not yet run
-                written before the swap makes A play      swapped with it.
+                loads twelve into B. A count of 12        written with the shadow table and         RTL and on the netlists
+                written before the swap makes A play      swapped with it.                          (run 17)
                 eleven unloaded scenes.
 R5    serious   Amplitude 600 and gain 511 give 1,197,    The gain is unsigned with 256 as unity,   ``amplitude``, passes on
-                cut to 173 in 10 bits, so the echo is     and the effective amplitude is saturated  RTL, netlist not yet run
-                16.8 dB low instead of 6 dB high.         at 1,023.
+                cut to 173 in 10 bits, so the echo is     and the effective amplitude is saturated  RTL and on the netlists
+                16.8 dB low instead of 6 dB high.         at 1,023.                                 (run 17)
 R6    serious   Delay 2,040 reads a word that the packer  The sequencer clamps the delay to 1,984   ``delay_limits``, passes
-                has already overwritten, so the target    and sets a sticky status bit.             on RTL, netlist not yet
-                appears near the minimum range.                                                     run
+                has already overwritten, so the target    and sets a sticky status bit.             on RTL and on the netlists
+                appears near the minimum range.                                                     (run 17)
 R7    minor     An input gap at cycle 100 with a          Every output ``tvalid`` is 1 from the     ``input_gaps``, passes on
-                scatterer at delay 50 drops a valid echo  first beat after the pipeline fills from  RTL, netlist not yet run
-                at 136 and marks the held phase at 186    reset. Input gaps show as held phases.
+                scatterer at delay 50 drops a valid echo  first beat after the pipeline fills from  RTL and on the netlists
+                at 136 and marks the held phase at 186    reset. Input gaps show as held phases.    (run 17)
                 valid, when output ``tvalid`` copies the
                 input.
 R8    minor     A pattern read during the engine's        Pattern reads wait like writes. The       ``collisions``, passes on
-                reads, a position write during a pass, a  engine takes the positions once a pass.   RTL, netlist not yet run
-                swap request and a trigger in one cycle,  A swap written in the trigger's cycle
+                reads, a position write during a pass, a  engine takes the positions once a pass.   RTL and on the netlists
+                swap request and a trigger in one cycle,  A swap written in the trigger's cycle     (run 17)
                 and a trigger in the commit cycle had no  takes the next trigger. The window runs
                 defined outcome.                          through the commit cycle.
 R9    minor     The I/Q and trigger inputs go straight    The exception is stated, and ``u_scene``  timing of ``rte_scene``
                 from the die pins into ``u_scene`` and    takes an input budget of 420 ps (380 ps   and ``rte_core`` and flat
-                are registered on one side only, which    and 40 ps of top wire).                   timing, not yet run
+                are registered on one side only, which    and 40 ps of top wire).                   timing, passed in run 17
                 the plan did not state.
 R10   minor     The final revision adds about 10.5% to    The channel outline is taken from a       trial synthesis of the
                 each channel partition, so a base         trial synthesis of the final revision at  final revision: 29,728
@@ -63,13 +64,13 @@ R10   minor     The final revision adds about 10.5% to    The channel outline is
                                                                                                     base channel routed at
                                                                                                     58.2% with taps (run 4)
 R11   minor     The kit's SRAM models OR each write into  The wrappers are simulated with the       ``registers``, passes on
-                the old word and start as X, so the       project's own plain-overwrite models.     RTL, netlist not yet run
-                first minimum-delay read returns X and a
+                the old word and start as X, so the       project's own plain-overwrite models.     RTL and on the netlists
+                first minimum-delay read returns X and a                                            (run 17)
                 rewritten record reads back wrong.
 R12   serious   Tap 0 plays delay 1,900 and tap 1 of the  Every offered read and write carries its  ``near_delays`` (case
                 same memory switches to delay 0 at a      9-bit word number, one bit wider than     ``prefetch_wrap``), passes
-                trigger at cycle 0. Tap 1 awaits the      the address. A tap compares that number   on RTL, netlist not yet
-                word written at cycle 240, but tap 0      with the words it awaits.                 run
+                trigger at cycle 0. Tap 1 awaits the      the address. A tap compares that number   on RTL and on the netlists
+                word written at cycle 240, but tap 0      with the words it awaits.                 (run 17)
                 reads the older word at that address
                 near cycle 95. A tap that compares
                 addresses alone loads it and plays
