@@ -11,9 +11,9 @@ specified in *Malton-RTE Echo-Synthesis Core: Interface*, and the function, floo
 in *Malton-RTE Echo-Synthesis Core: Block Specification*.
 
 Both revisions are delivered, the azimuth-only base and the final revision with elevation
-steering, in the same outline and pins. The base's status is given in section 7. The final
-revision has not been placed or routed, so its views are not built yet. Figures in this
-document are planned values unless a run is named.
+steering, in the same outline and pins. Both are placed, routed and signed off, and the views of
+each are built from its signed-off databases. Their status is given in section 7. Figures in
+this document are planned values unless a run is named.
 
 1.1 Outline and pins
 --------------------
@@ -256,3 +256,7 @@ the top, so an integrator who re-times the partitions' outputs into the top at F
 hold margin there. The sign-off verdicts of each level are listed in the README. The hand-off
 set of each revision listed above was built from run 17's databases (``make handoff``,
 ``make handoff-drop``), and every stand-alone SDC was read back clean.
+
+A rebuild of a level from the same sources need not repeat the signed-off layout, because the
+placer's mirroring step at the end of the clock tree stage can give one of two results from the
+same input (run 18). The delivered views are those of the signed-off databases.
