@@ -48,4 +48,5 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 17     2026-12-21  rte_core     drop, 1 round   +82.6      0         +4.1      0         0      3,231 own   ``both_revisions.rst``
 17     2026-12-21  rte_core     drop sign-off   +82.8      0         +10.4     0         0      3,233 own   ``both_revisions.rst``
 18     2026-12-22  rte_channel  global route    +7.8       0         +10.0     0         \-     31,151      ``repeatability.rst``
+18     2026-12-22  rte_channel  GDS, no mirror  +20.6      0         +7.3      0         0      31,121      ``repeatability.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================

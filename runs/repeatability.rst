@@ -47,7 +47,42 @@ last round are identical. The OpenROAD project has since made this step determin
 change titled "dpl: make optimize_mirroring deterministic", which the installed build does not
 give.
 
-3 Result and Open Items
+3 The Channel Without the Mirroring Step
+========================================
+
+Two fresh clones at ``f493636`` with ``optimize_mirroring`` deleted from ``flow/cts.tcl`` and
+``flow/place.tcl`` (nothing else changed, and the change was not committed) each ran ``make
+gds-rte_channel`` side by side, at eight threads a stage, from 02:11 to 03:48. Their databases
+were compared after every stage.
+
+=====================  ==============================================================
+Stage output           The two builds
+=====================  ==============================================================
+``synth.v``            identical
+``place.odb``          identical
+``cts.odb``            identical
+``grt.odb``            bytes differ; ``write_def`` and ``write_guides`` output identical
+``drt.odb``            identical (markers 6,716, 709, 368, 6, 0 in both)
+``eco1.odb``           identical
+``eco.odb``            identical (nothing to repair in the second round)
+``final.odb``, ``.v``  identical
+``final.def``          identical
+``final.spef``         identical but for its ``*DATE`` line
+=====================  ==============================================================
+
+The layout is close to run 17's: 31,121 cells (run 17: 31,163), 57.9% utilization (57.9%),
+setup +20.6 ps at SS (+22.9 ps) and hold +7.3 ps at FF (+7.8 ps), from the flow's
+``final_summary.txt``. ``signoff run signoff/rte_channel.toml`` on the first clone (not
+recorded, 03:50 to 04:03) gave::
+
+    SIGNOFF PASS rte_channel-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=0.020586 hold_slack_ns=0.007272 power_mw=13.166 synth_cells=28671
+
+The channel of the first clone, cells coloured by unit (``make image-rte_channel``):
+
+.. image:: rte_channel_run18_no_mirroring.png
+
+4 Result and Open Items
 =======================
 
 The base's channel of run 17 is outcome A. The databases of runs 11 and 15 are gone, but their
@@ -64,10 +99,12 @@ difference between their channels. This is inferred from the figures, since the 
 databases cannot be compared. The placement stage runs the same step and gave identical databases in run 17
 and here. It was not repeated under load.
 
-The remedy is either an OpenROAD build with that change or a flow without the mirroring step
-after the hold repair. Either one moves every cell that the step would have mirrored in every
-level, so it needs a new run of every level of both revisions and was not made here. Until then
+The remedy is either an OpenROAD build with that change or a flow without the mirroring step.
+Without it the channel repeats exactly and still signs off (section 3). The change moves cells
+in every level of both revisions, so it needs a new run of both revisions to the release, which
+was not made here, and the flow at the release commit keeps the step. Until then
 a rebuild of any level can give a layout that differs from the signed-off one from unchanged
 inputs, and the signed-off databases, not a rebuild, are the reference.
 
-Not run: the stages after global routing in this clone, and any repeat of the scene or the top.
+Not run: the stages after global routing in the clone with the step, the scene and the top
+without it, and any repeat of the scene or the top.

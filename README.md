@@ -194,10 +194,11 @@ Open:
   differs (31,163 cells, setup +22.9 ps, hold +7.8 ps at FF, still signed off). The base's top
   of run 17 differs from run 15's with it. Run 18 found the cause: the placer's mirroring step
   at the end of the clock tree stage (`optimize_mirroring`) gives one of two databases from a
-  byte-identical input, also with one thread, and without the step three runs side by side gave
-  identical databases. The remedy (taking the step out, or an OpenROAD build in which it is
-  deterministic) changes every level's layout and needs a new run of both revisions, so it was
-  not made. Until then a rebuild can differ from the signed-off databases.
+  byte-identical input, also with one thread. Without the step, two channel builds side by side
+  gave byte-identical databases at every stage to GDS, and the channel signed off (SIGNOFF PASS,
+  29 checks, not recorded; setup +20.6 ps, hold +7.3 ps, 31,121 cells). Taking the step out
+  changes every level's layout and needs a new run of both revisions to a release, so the flow
+  keeps it. Until then a rebuild can differ from the signed-off databases.
 - Flat hold at FF has little margin in both revisions: +0.9 ps on the base's scene-to-top
   paths, which its flow does not repair against flat timing, and +1.1 ps inside the scene in
   both. The top met hold on the partitions' views by +7.4 ps (base) and +10.4 ps (final).
