@@ -38,9 +38,8 @@ all: gds images
 # ----------------------------------------------------------------------------
 
 # The top's hold repair against flat timing (flow/flat_hold.tcl), a third
-# round on the routed database after the two on the views. The base's top
-# meets hold in flat timing without it; the final revision's patches set it.
-FLAT_HOLD_ECO := no
+# round on the routed database after the two on the views, in both revisions
+FLAT_HOLD_ECO := yes
 
 # The revision whose sizing the own target check holds the partitions to
 # (scripts/report_targets.py); the final revision's patches set drop.
@@ -73,7 +72,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
 	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/pdn.tcl > $(BUILD)/$(1)/pdn.log 2>&1 || (tail -20 $(BUILD)/$(1)/pdn.log; false)
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb $(3) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/pdn.odb $(3) flow/place.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
+	@$(STAMP) $$@ $(BUILD)/$(1)/pdn.odb $(3) flow/place.tcl flow/spares.tcl $(STAGE_SCRIPTS) constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	NUM_CORES=$(THREADS_$(1)) LEVEL=$(1) $(OPENROAD) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1 || (tail -20 $(BUILD)/$(1)/place.log; false)
@@ -259,10 +258,28 @@ check-floorplan-bad: place-rte_channel
 	grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/rte_channel/check_floorplan_bad.log
 	@echo "check_floorplan.tcl fails the damaged channel as expected"
 
-ci: design-bench place-rte_channel early check-floorplan check-floorplan-bad compare-bad props props-bad
+# Each stage's stamp must hash every script that the stage sources; a copy of
+# this Makefile whose top tree step leaves out flow/scan_enable.tcl must fail
+.PHONY: stamps stamps-bad
+stamps:
+	python3 scripts/check_stamps.py
+
+stamps-bad:
+	@mkdir -p $(BUILD)/ci
+	sed 's| flow/balance.tcl flow/scan_enable.tcl))| flow/balance.tcl))|' Makefile > $(BUILD)/ci/stamps_damaged.mk
+	! cmp -s Makefile $(BUILD)/ci/stamps_damaged.mk
+	if python3 scripts/check_stamps.py --makefile $(BUILD)/ci/stamps_damaged.mk > $(BUILD)/ci/stamps_bad.log 2>&1; then \
+	  echo "check_stamps.py passed a stamp list without flow/scan_enable.tcl"; exit 1; fi
+	grep -q "^FAIL  build/rte_core/cts runs flow/cts.tcl, which reads flow/scan_enable.tcl, but the stamp does not hash it" $(BUILD)/ci/stamps_bad.log
+	test "$$(grep -c 'but the stamp does not hash' $(BUILD)/ci/stamps_bad.log)" -eq 1
+	grep -q "^STAMP CHECK FAIL" $(BUILD)/ci/stamps_bad.log
+	@echo "check_stamps.py fails the damaged stamp list as expected"
+
+ci: stamps stamps-bad design-bench place-rte_channel early check-floorplan check-floorplan-bad compare-bad props props-bad
 
 # Both revisions from a clean build to GDS, the command on each level, the
-# project's own checks on each, then the comparison of their layouts. Run with
+# project's own checks on each, the comparison of their layouts with each
+# other and with flow/frozen, and the hand-off set of each revision. Run with
 # -j4: the base's two partitions and the final revision's channel are built
 # side by side (each floorplan reads flow/frozen, not the base's database),
 # and the tops follow their partitions. A level of the final revision is
@@ -278,6 +295,9 @@ signoff:
 	status=0; \
 	$(MAKE) -k signoff-levels signoff-drop-levels || status=1; \
 	$(MAKE) compare || status=1; \
+	$(MAKE) compare-frozen || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-drop || status=1; \
 	exit $$status
 
 signoff-levels: $(foreach level,$(LEVELS),signoff-$(level)) checks abstracts

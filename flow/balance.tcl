@@ -235,6 +235,30 @@ if {$late > $tolerance || $early < -$tolerance} {
 }
 
 # ----------------------------------------------------------------------------
+# Core reset synchronizer
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean arrival of the top's registers. The synchronizer of core_rst_n
+# hangs on the APB tap's ungated branch, ahead of the gated registers behind
+# the same tap, and estimates before routing misjudge its lead by tens of ps.
+# Each of its two registers therefore takes one step in both revisions,
+# standing in for the clock gate that the gated registers see.
+set synchronizer {}
+foreach inst [$block getInsts] {
+  if {[string match u_reset.u_core_sync.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend synchronizer [$inst getName]
+  }
+}
+if {[llength $synchronizer] != 2} {
+  error "Core reset synchronizer: [llength $synchronizer] registers found, two expected"
+}
+foreach name [lsort $synchronizer] {
+  add_step $name/CLK
+}
+puts "Core reset synchronizer: one step ahead of each of [join [lsort $synchronizer] {, }]"
+
+# ----------------------------------------------------------------------------
 # Scan enable into the partitions
 # ----------------------------------------------------------------------------
 

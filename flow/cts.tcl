@@ -148,8 +148,8 @@ foreach cell $hold_cells {
   set_dont_use [get_lib_cells $cell]
 }
 
+# No mirroring step (optimize_mirroring): it does not repeat, see flow/place.tcl
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

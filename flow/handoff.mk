@@ -40,7 +40,7 @@ OPENROAD := openroad -no_init -exit
 level_files = $(1)/$(1).gds $(1)/$(1).v $(1)/$(1).lef \
   $(foreach corner,$(CORNERS),$(1)/$(1)_$(corner).lib $(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(MODES),$(1)/$(1)_$(mode).sdc logs/$(1)_$(mode)_readback.pass) \
-  $(1)/$(1)_outline.def $(1)/$(1)_pins.csv \
+  $(1)/$(1)_outline.def $(1)/$(1)_pins.csv $(1)/$(1)_spares.csv \
   $(if $(filter $(1),$(PARTITIONS)),$(1)/$(1)_budgets.csv)
 
 FILES := $(foreach level,$(LEVELS),$(call level_files,$(level)))
@@ -85,6 +85,11 @@ $(OUT)/$(1)/$(1)_outline.def $(OUT)/$(1)/$(1)_pins.csv &: $(VIEWS)/$(1)/final.od
 	@mkdir -p $$(@D) $(LOGS)
 	NUM_CORES=$(NUM_CORES) LEVEL=$(1) DATABASE=$$< DEF=$(OUT)/$(1)/$(1)_outline.def CSV=$(OUT)/$(1)/$(1)_pins.csv \
 	  $(OPENROAD) flow/handoff_pins.tcl > $(LOGS)/$(1)_pins.log 2>&1 || (tail -5 $(LOGS)/$(1)_pins.log; false)
+
+$(OUT)/$(1)/$(1)_spares.csv: $(VIEWS)/$(1)/final.odb flow/handoff_spares.tcl flow/platform.tcl
+	@mkdir -p $$(@D) $(LOGS)
+	NUM_CORES=$(NUM_CORES) LEVEL=$(1) DATABASE=$$< CSV=$$@ \
+	  $(OPENROAD) flow/handoff_spares.tcl > $(LOGS)/$(1)_spares.log 2>&1 || (tail -5 $(LOGS)/$(1)_spares.log; false)
 
 # The timer resolves the project's SDC on the routed level and writes it out
 $(OUT)/$(1)/$(1)_%.sdc $(LOGS)/$(1)_%_original.txt $(LOGS)/$(1)_%_original.rpt: $(TREE)/constraints/$(1)_%.sdc \

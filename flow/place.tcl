@@ -233,6 +233,14 @@ insert_buffer -buffer_cell $port_buffer -net [get_nets scan_en] -buffer_name sca
 repair_tie_fanout -separation 1.0 $tie_lo_cell/L
 repair_tie_fanout -separation 1.0 $tie_hi_cell/H
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# After the ties are repaired, so that the spares keep their own tie cell,
+# and after the chains are stitched, so that the spare flops stay out of them
+source flow/spares.tcl
+
 # The scan enable is constant in functional mode, so repair would pass over
 # it; it is freed for this step so that its net gets a buffer tree for the
 # shift mode's slew and load
@@ -251,8 +259,9 @@ foreach pattern $dont_use_cells {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# The placer's mirroring step (optimize_mirroring) is left out: from one
+# database it gives one of two results, so a build would not repeat
 detailed_placement
-optimize_mirroring
 
 # ----------------------------------------------------------------------------
 # Legality and supplies
@@ -320,9 +329,13 @@ report_cell_usage -verbose -file $build_dir/place_cells.txt
 set counts [dict create L 0 R 0 SL 0]
 set cell_count 0
 set used 0.0
+set spare_used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_used [expr {$spare_used + double([$master getWidth]) * [$master getHeight]}]
+  }
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
     dict incr counts $vt
     if {![string match TAPCELL* [$master getName]]} {
@@ -334,6 +347,7 @@ set core [$block getCoreArea]
 set handle [open $build_dir/place_summary.txt w]
 puts $handle [format "%-24s %10d" "cells" $cell_count]
 puts $handle [format "%-24s %10.1f" "utilization_pct" [expr {100 * $used / (double([$core dx]) * [$core dy])}]]
+puts $handle [format "%-24s %10.1f" "utilization_no_spares_pct" [expr {100 * ($used - $spare_used) / (double([$core dx]) * [$core dy])}]]
 puts $handle [format "%-24s %10.1f" "setup_wns_ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $handle [format "%-24s %10.1f" "setup_tns_ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $handle [format "%-24s %10d" "failing_endpoints" [sta::endpoint_violation_count max]]

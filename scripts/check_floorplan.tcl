@@ -319,7 +319,7 @@ proc scan_loads {net} {
 
 set scan_flops {}
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }

@@ -26,6 +26,9 @@ HELD = {"scan_en": 1, "test_mode": 1, "core_rst_n": 1, "apb_presetn": 1, "rst_n"
 SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_(L|R|SL)$")
 OTHER_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)\w*_ASAP7_75t_(L|R|SL)$")
 
+# Spare cells stay out of the chains
+SPARE_PREFIX = "spare_"
+
 # Bits compared beyond the longest possible chain
 MARGIN = 256
 
@@ -67,13 +70,15 @@ def count_flops(netlists, top):
                 match = sim_models.DEFINITION.match(line)
                 if match:
                     current = match.group(1)
-                    bodies[current] = {"scan": 0, "other": [], "children": []}
+                    bodies[current] = {"scan": 0, "spare": 0, "other": [], "children": []}
                     continue
                 match = instance.match(line)
                 if not match or current is None or match.group(1) in sim_models.KEYWORDS:
                     continue
                 master, name = match.group(1), match.group(2)
-                if SCAN_FLOP.match(master):
+                if name.lstrip("\\").startswith(SPARE_PREFIX):
+                    bodies[current]["spare"] += SCAN_FLOP.match(master) is not None
+                elif SCAN_FLOP.match(master):
                     bodies[current]["scan"] += 1
                 elif OTHER_FLOP.match(master):
                     bodies[current]["other"].append(name.lstrip("\\"))
@@ -83,13 +88,15 @@ def count_flops(netlists, top):
     def total(module, prefix):
         body = bodies[module]
         scan = body["scan"]
+        spare = body["spare"]
         other = [prefix + name for name in body["other"]]
         for child in body["children"]:
             if child in bodies:
-                child_scan, child_other = total(child, prefix + child + "/")
+                child_scan, child_spare, child_other = total(child, prefix + child + "/")
                 scan += child_scan
+                spare += child_spare
                 other += child_other
-        return scan, other
+        return scan, spare, other
 
     if top not in bodies:
         raise CheckError(f"module {top} is not defined in the netlists")
@@ -169,7 +176,7 @@ def main():
     # Cells and counts. The clock gates open on their test enable alone, so a
     # gate whose SE misses scan_en stops its flops whatever ENA happens to be.
     model_files, _ = sim_models.build(out_dir, netlists, models, test_enable_only=True)
-    scan_flops, other_flops = count_flops(netlists, arguments.level)
+    scan_flops, spare_flops, other_flops = count_flops(netlists, arguments.level)
     unscanned = [name for name in other_flops if "sync" not in name]
     ports = ports_of(netlists[0], arguments.level)
     names = {name for _, _, name in ports}
@@ -233,7 +240,7 @@ def main():
 
     # Report
     report = [f"Scan shift of {arguments.level}: {scan_flops} scan flops, "
-              f"{len(other_flops)} synchronizer flops left out",
+              f"{len(other_flops)} synchronizer flops and {spare_flops} spare flops left out",
               f"Verilator build {build_seconds:.0f} s, simulation {run_seconds:.0f} s, "
               f"{cycles} shift cycles per clock", "",
               f"{'Chain':<7}{'Clock':<10}{'Flops':>7}"]
