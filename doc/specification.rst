@@ -738,16 +738,41 @@ the same leads, so the rounds would not end. The final revision's channels stand
 11 ps after the top's registers at SS.
 
 Sign-off holds every register on a port path within 5% of the period (47.05 ps) of the mean
-clock arrival of the top's registers at every corner. The synchronizer of ``core_rst_n`` hangs
-on the APB tap's ungated branch, about 30 ps before the gated registers that set that tap's
-mean. In the base it lies 31 to 35 ps before the mean. In the final revision's top, built
-without a change, it lay 49 ps before the mean at every corner (the mean 11.5 ps later and the
-synchronizer 6.6 ps earlier at SS), so the final revision's flow, patched by the final
-revision's patch set, gives each of its two registers one ``BUFx4`` ahead of its clock pin after
-the partitions are balanced. Estimates before routing cannot tell the revisions apart: a rule in
-the balance step that measured the lead flagged the pair in neither, and a placement estimate on
-each tree step's database put it about 81 ps early in both. The step is therefore named for the
-final revision and not decided from a measured lead. ``apb_pclk`` has its own small tree in the APB region.
+clock arrival of the top's registers at every corner. The synchronizer of ``core_rst_n`` is such
+a register pair, and it hangs on the APB tap's ungated branch, while most of that tap's registers
+and the registers that set the mean sit behind clock gates, about 30 ps later. Built without a
+step, the base's top had it 40 ps before the mean and the final revision's 49 ps (run 17), and
+estimates before routing could not tell the two apart (a placement estimate on each tree step's
+database put it about 81 ps early in both). The tree design therefore gives each of its two
+registers one ``BUFx4`` ahead of its clock pin in both revisions, after the partitions are
+balanced: the step stands in for the clock gate that the gated registers behind the same tap
+see, and took the final revision's synchronizer from 49 to about 28 to 33 ps before the mean in
+run 17. It is a rule of the tree, not decided from a measured lead, so both revisions are built
+alike. ``apb_pclk`` has its own small tree in the APB region.
+
+
+12.5 Flow and repeatability
+---------------------------
+
+Each level is built by the project's own Yosys and OpenROAD scripts in fixed stages: synthesis,
+floorplan, power grid, placement (with scan stitching and the spare cells of section 16), clock
+tree with repair at SS and FF, global routing, detailed routing, two ECO rounds on the routed
+database, and the finish with fill, netlist, parasitics and GDS. At the top, a third round repairs
+hold against flat timing of the top with its partitions (``flow/flat_hold.tcl``) in both
+revisions. Every stage saves its database, and a stage runs again only when the content of one of
+its inputs changes, not their dates: a stamp beside each database holds the hash of the previous
+database, the scripts that the stage runs and sources, and the constraints. ``scripts/check_stamps.py``
+holds each stamp's list of scripts to the scripts that the stage sources, so that a script that a
+stage reads cannot be left out of its stamp.
+
+A build must give the same databases from the same files, so that a released layout can be made
+again for a metal-only change. The thread count of each level is fixed at eight, since several
+steps give other results at other counts. The placer's mirroring step (``optimize_mirroring``),
+which the flow once ran at the end of placement and of the clock tree stage, is left out of both:
+from one database, byte for byte, it gave one of two results, with 8,499 or 8,500 cells mirrored,
+even on one thread, and the rest of the flow then differed. Without it two builds of the channel
+side by side gave the same databases to the GDS (run 18). Its gain is a small cut in wire length,
+which the routed layouts do not need.
 
 
 13 Power grid and IR drop
@@ -847,20 +872,22 @@ the final layout. The runs are named ``rte_channel-drop``, ``rte_scene-drop`` an
 The top repairs hold on the partitions' timing views. A partition's view gives each output an
 arc that holds the partition's own output wire and load, and the top's wire then follows it, so
 flat timing of the top with the partitions' netlists and parasitics reads a path out of a
-partition a few picoseconds earlier than the views (up to about 9 ps at FF). The final
+partition a few picoseconds earlier than the views (up to about 9 ps at FF). In run 17 the final
 revision's top, repaired on the views, met hold there by 5.3 ps at FF but missed it by 1.1 ps in
-flat timing. Its flow therefore makes a third ECO round on the routed top
-(``flow/flat_hold.tcl``, set by ``FLAT_HOLD_ECO`` in the final revision's patch set): flat
-timing in both modes at SS, TT and FF lists every hold endpoint below 5 ps, and each of the
-top's own endpoints among them gets the smallest hold cell that lifts its slack on the views by
-its flat shortfall, provided that setup at SS keeps 20 ps. Only the new cells are legalized, and
-only their nets are routed again. Endpoints inside a partition are listed and left. Rerouting a
-net that a new cell splits moves the arrival at the net's other loads: in the first build with
-the round, a register on the same scene output as a repaired endpoint came out 2.9 ps short at
-FF. The round is therefore repeated, each time on the last round's routed database, until one
-finds no endpoint below the target, at most four times (``FLAT_HOLD_ROUNDS``); the flat timing
-check judges the result. The base's top meets hold in flat timing without the round, and its
-flow does not run it.
+flat timing, and the base's top met it by only 0.9 ps at ``channel_tap_phase[255]``, a path from
+the scene's ``tap_phase[63]``. The flow of both revisions therefore makes a third ECO round on
+the routed top (``flow/flat_hold.tcl``, set by ``FLAT_HOLD_ECO``): flat timing in both modes at
+SS, TT and FF lists every hold endpoint below 5 ps, and each of the top's own endpoints among them
+gets the smallest hold cell that lifts its slack on the views by its flat shortfall, provided that
+setup at SS keeps 20 ps. Only the new cells are legalized, and only their nets are routed again.
+Endpoints inside a partition are listed and left. Rerouting a net that a new cell splits moves the
+arrival at the net's other loads: in the first build with the round, a register on the same scene
+output as a repaired endpoint came out 2.9 ps short at FF. The round is therefore repeated, each
+time on the last round's routed database, until one finds no endpoint below the target, at most
+four times (``FLAT_HOLD_ROUNDS``); the flat timing check judges the result.
+
+The final revision's patch set holds its RTL, model, testbench and the sizing variant of the own
+target check (``TARGET_VARIANT``), and nothing of the flow: both revisions are built by one flow.
 
 ``make -j4 signoff`` builds and signs off both revisions. The final revision's channel is
 placed and routed beside the base's partitions, since every floorplan reads the frozen files;
@@ -870,7 +897,74 @@ same level are built, and its own checks run in the tree beside the top's sign-o
 compare`` then holds the outline, pins and macro placement of every level to the base's.
 
 
-16 References
+16 Spare cells
+==============
+
+A late change after the layout is handed over is taken in metal only, so every level carries
+spare cells, placed by ``flow/spares.tcl`` in the placement stage after global placement, after
+the scan chains are stitched and after the tie cells are repaired. The rule is the same at every
+level.
+
+Mix. Spares stand in clusters of thirteen cells, all LVT like the flops, as given in the
+following table. The kit has no 2:1 multiplexer cell, so ``AO22x1`` stands in for it, with the
+cluster's ``INVx1`` for the select.
+
+=================  ================================  =============================================
+Kind               Cell                              Use
+=================  ================================  =============================================
+inverter           ``INVx1``, ``INVx4``              polarity, select of the multiplexer, drive
+buffer             ``BUFx2``, ``BUFx4``              delay, drive, a split net
+two-input gates    ``NAND2x1``, ``NOR2x1``           any function with the inverters
+complex gates      ``AOI21x1``, ``OAI21x1``          an added term or condition
+parity             ``XOR2x1``, ``XNOR2x1``           an inverted bit, a compare
+multiplexer        ``AO22x1``                        a 2:1 select with ``INVx1``
+flop               ``SDFHx1``                        an added register or pipeline stage
+tie                ``TIELOx1``                       holds every input of the cluster low
+=================  ================================  =============================================
+
+One cluster takes about 1.69 um\ :sup:`2`. Every input, the flop's clock, scan enable and scan
+input included, is tied low by the cluster's own tie cell, and every output is left open. The
+gates and the tie cell are ``dont_touch``, so no repair or ECO round resizes, buffers or removes
+them, and the tie net is ``dont_touch`` too. The flop is left free of ``dont_touch``, because a
+``dont_touch`` flop stops the tree builder; its clock pin is tied low, so it is on no clock net
+and the tree passes it by. The spare flops are stitched into no scan chain, since the chains are
+stitched before the spares are placed, and the project's scan, floorplan and reset checks leave
+out every instance named ``spare_*``. Instances are named ``spare_NNN_KIND`` (``spare_012_nand2``,
+``spare_012_flop``, ``spare_012_tie``).
+
+Count. The clusters take 1.5% of the level's standard-cell area when they are placed, that is of
+the cells after global placement and scan stitching and before timing repair, and at least eight
+clusters. Timing repair and the tree add 8 to 15% to the cells afterwards, so the spares end at
+about 1.3 to 1.4% of the final standard-cell area, within the 1 to 2% that a metal-only change of
+a few gates a level needs: a changed decode or an added register stage of one bus bit takes one
+to three clusters, and the densest region holds about ten times that.
+
+Clusters. Three fifths of the clusters stand on a square grid over the level's placeable area,
+that is the rows outside the macros and partitions and their 2.16 um halo. The pitch is the
+square root of that area over the number of grid clusters, and a cluster stands at the centre of
+each pitch square whose centre is placeable. The other two fifths go to the regions where late
+changes land, shared among them by their cell counts with at least four in each, and stand at evenly spaced cells of the
+region taken in name order, so that they follow the region's own cell density:
+
+===============  ========================================================================
+Level            Regions
+===============  ========================================================================
+``rte_channel``  the antenna datapaths (``u_antenna0``, ``u_antenna1``) and the steering
+                 engine (``u_steering``)
+``rte_scene``    the taps (``g_tap[*].u_tap``) and the sequencer (``u_sequencer``)
+``rte_core``     the APB region (``u_apb_slave``, ``u_crossing``, ``u_config_router``,
+                 ``u_reset``) and the east strip beside the output alignment registers
+                 (``u_output_align*``)
+===============  ========================================================================
+
+A cluster's cells are set side by side in the row of its point, and the legal placement after
+repair moves them to free sites nearby. The placement stage writes ``place_spares.txt`` with the
+count, pitch and area of each level, and ``place_summary.txt`` the utilization with and without
+the spares. Each revision's hand-off set holds a spare-cell map of every level (instance, cell,
+location and orientation), and the integration notes say how a metal-only change uses it.
+
+
+17 References
 =============
 
 [1] P. E. Pace, S. Ekestorm, C. Karow and D. Fouts, *An All-Digital Image Synthesizer for
