@@ -143,3 +143,46 @@ and added to this table. The review of the top's clock structure found the trunk
 required arrivals reachable with a few steps, the slew of the 136 um unbuffered legs at 50 to
 80 ps, room for the crossing wires in the 2.16 um gaps, and every strip register within
 34.56 um of its tap.
+
+
+3 Spare cells and the synchronizer's clock
+==========================================
+
+The spare-cell rule and the clock step of the core reset synchronizer (*Malton-RTE Echo-Synthesis
+Core: Block Specification*, sections 16 and 12.4) were read once by a reviewer who had only the
+requirements and the specification. The serious findings are given in the following table with
+the test or run that settles each. None of these tests has run yet, because release 1.1 has not
+been built past global routing of the partitions.
+
+=====  =================================================  ==============================================
+Item   Finding                                            Test or run that settles it
+=====  =================================================  ==============================================
+S1     The checks leave out every ``spare_*`` instance,   A trial metal-only change that uses a spare
+       so a spare taken into the logic by a change        flop and a NAND2 and INV pair, then the scan,
+       would keep that name and pass unseen.              reset and floorplan checks, which must report
+                                                          the used flop. The exclusion should key on a
+                                                          tied input, not on the name alone.
+S2     The spare flops' clocks are tied, so every level   Unconstrained endpoints and unclocked
+       holds unclocked registers, first seen at           registers on each placed and routed level in
+       sign-off.                                          both modes; none, or a written reason.
+S4     At the top the placeable rows between partitions   Planned against placed clusters per level and
+       are narrow strips, so the grid's start decides     region, and each cluster's spread after
+       which strips get a cluster, and a cluster (about   legalization; every strip and the APB region
+       6 um of row) is wider than some strips.            must hold one.
+S7     Equivalence after a metal-only change is not       Sign-off equiv on each final netlist with
+       planned, and unused spare flops are registers      spares, and on the trial change's netlist.
+       that the RTL lacks.
+C1     The step is not within the port skew limit by      Each synchronizer register's arrival against
+       construction: the lead moved 9 ps between          the top's mean at SS, TT and FF on both routed
+       revisions with nothing changed near it, and one    tops, with about 10 ps to spare, recorded in
+       step leaves 14 to 19 ps of the 47.05 ps limit.     the run record.
+=====  =================================================  ==============================================
+
+The minor findings and questions were: one tie cell drives 26 inputs on a ``dont_touch`` net
+(S3), the region shares follow cell counts and give small regions few clusters (S5, answered by
+a minimum of four clusters a region), the mix has one flop a cluster and no hold cell (S6), no
+check yet holds the spares unchanged through repair and the ECO rounds (S8), spares placed
+before the top's tree may take sites of the scripted trunk or the strip registers (S9), only the
+channel has been shown to repeat (S10), a ``BUFx4`` tracks the clock gate's delay poorly across
+corners (C2), the reset input's recovery and removal timing is not stated (C3), and the step
+buffers are not ``dont_touch`` (C4).

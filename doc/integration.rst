@@ -12,7 +12,7 @@ in *Malton-RTE Echo-Synthesis Core: Block Specification*.
 
 Both revisions are delivered, the azimuth-only base and the final revision with elevation
 steering, in the same outline and pins. Both are placed, routed and signed off, and the views of
-each are built from its signed-off databases. Their status is given in section 7. Figures in
+each are built from its signed-off databases. Their status is given in section 8. Figures in
 this document are planned values unless a run is named.
 
 1.1 Outline and pins
@@ -240,7 +240,38 @@ shift and also enables every clock gate. ``test_mode`` bypasses both reset synch
 ``core_rst_n`` and ``apb_presetn`` reach the flops directly.
 
 
-7 Status
+7 Spare cells and metal-only changes
+====================================
+
+From release 1.1, every level carries clusters of spare cells for a change after hand-off
+(*Malton-RTE Echo-Synthesis Core: Block Specification*, section 16). Each cluster holds
+``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x1``, ``XNOR2x1``, ``AO22x1`` (the 2:1 multiplexer) and one ``SDFHx1``, with every input
+tied low by the cluster's own ``TIELOx1`` and every output open. The spare-cell map of each
+level, ``LEVEL_spares.csv`` in the hand-off set, lists every spare's instance, cell, lower-left
+corner in um, orientation, level and state (``free``, or ``used`` once its output drives a
+net).
+
+A metal-only change takes the following steps on the routed database of the level that holds
+the changed logic. A change inside a partition is made in that partition, which then gives the
+top new views, and all four channel copies change together.
+
+- Synthesize the changed RTL, and list the cells that the change needs against the free spares
+  nearest the logic that it touches, from the map.
+- Clear ``dont_touch`` on the chosen spares and their tie net, disconnect the chosen inputs from
+  the tie net, and connect the spares by script. A spare flop gets its clock from the nearest
+  leaf net of the tree, in place of the tie, and joins no scan chain.
+- Run an incremental global route, destroy the wires of every net whose pins changed, and route
+  them again in detail, as the flow's ECO rounds do, with the placement and the lower layers
+  held. Then extract, run the project's checks and sign off the level again, with the
+  ``[frozen]`` table set to keep the base layers.
+- Write the level's map again. The changed spares then read ``used``.
+
+The SDFHx1 has only an inverted output (QN), so a spare flop that replaces a register with a
+true output needs the cluster's inverter. No change has yet been made this way on this core.
+
+
+8 Status
 ========
 
 Both revisions were built from a clean checkout in one build folder (run 17), in the same frozen
@@ -257,6 +288,9 @@ hold margin there. The sign-off verdicts of each level are listed in the README.
 set of each revision listed above was built from run 17's databases (``make handoff``,
 ``make handoff-drop``), and every stand-alone SDC was read back clean.
 
-A rebuild of a level from the same sources need not repeat the signed-off layout, because the
-placer's mirroring step at the end of the clock tree stage can give one of two results from the
-same input (run 18). The delivered views are those of the signed-off databases.
+A rebuild of a level of release 1.0 from the same sources need not repeat the signed-off
+layout, because the placer's mirroring step at the end of the clock tree stage can give one of
+two results from the same input (run 18). The delivered views are those of the signed-off
+databases. The flow of release 1.1 leaves that step out and places the spare cells, but release
+1.1 has not yet been built and signed off, so the views above are still those of release 1.0,
+which has no spare cells.

@@ -922,7 +922,7 @@ flop               ``SDFHx1``                        an added register or pipeli
 tie                ``TIELOx1``                       holds every input of the cluster low
 =================  ================================  =============================================
 
-One cluster takes about 1.69 um\ :sup:`2`. Every input, the flop's clock, scan enable and scan
+One cluster takes 1.60 um\ :sup:`2`. Every input, the flop's clock, scan enable and scan
 input included, is tied low by the cluster's own tie cell, and every output is left open. The
 gates and the tie cell are ``dont_touch``, so no repair or ECO round resizes, buffers or removes
 them, and the tie net is ``dont_touch`` too. The flop is left free of ``dont_touch``, because a
