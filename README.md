@@ -186,6 +186,16 @@ and clears.
 
 Open:
 
+- Release 1.1 is not built. The flow for it has landed: spare cells at every level
+  (`flow/spares.tcl`, specification section 16), no mirroring step, the core reset
+  synchronizer's clock step and the flat hold round in both revisions, and a CI check of the
+  stage stamps (`make stamps`, `make stamps-bad`). Only the base's two partitions have been
+  built with it, to global routing (channel 44 spare clusters, 70.6 um2, 1.69% of the cells at
+  insertion, setup -14.6 ps at SS; scene 27 clusters, setup -32.7 ps at SS and hold -3.4 ps at
+  FF before the ECO rounds). The one-piece `make -j4 signoff` of both revisions, the repeated
+  builds and the spare-cell checks that the design review's third section lists have not run.
+  Until then the release is 1.0, whose layouts have no spare cells, and the items below that
+  name the flow of 1.0 describe it.
 - One `make signoff` of both revisions has not run from start to end in one invocation (Release
   1.0 above): run 17 was stopped after 5 h and resumed target by target, and its final revision's top was
   built again after a flow change.
