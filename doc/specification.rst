@@ -953,8 +953,8 @@ Level            Regions
                  engine (``u_steering``)
 ``rte_scene``    the taps (``g_tap[*].u_tap``) and the sequencer (``u_sequencer``)
 ``rte_core``     the APB region (``u_apb_slave``, ``u_crossing``, ``u_config_router``,
-                 ``u_reset``) and the east strip beside the output alignment registers
-                 (``u_output_align*``)
+                 ``u_reset``) and the east strip beside the output alignment registers,
+                 which synthesis names after their output ports (``m_axis_*``)
 ===============  ========================================================================
 
 A cluster's cells are set side by side in the row of its point, and the legal placement after

@@ -32,10 +32,11 @@ set spare_region_share 0.4
 
 # Regions of each level, by instance name. Each region's clusters follow the
 # density of its own cells: they stand at evenly spaced members of the
-# region's cells taken in name order.
+# region's cells taken in name order. The top's output alignment registers
+# take their output port's name (m_axis_*) in synthesis.
 set spare_regions(rte_channel) {antenna {u_antenna0.* u_antenna1.*} steering {u_steering.*}}
 set spare_regions(rte_scene)   {taps {g_tap*.u_tap.*} sequencer {u_sequencer.*}}
-set spare_regions(rte_core)    {apb {u_apb_slave.* u_crossing.* u_config_router.* u_reset.*} east_strip {u_output_align*}}
+set spare_regions(rte_core)    {apb {u_apb_slave.* u_crossing.* u_config_router.* u_reset.*} east_strip {m_axis_*}}
 
 # Fewest clusters at any level, and in any region
 set spare_min_clusters 8
