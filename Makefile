@@ -255,6 +255,7 @@ check-floorplan-bad: place-rte_channel
 	grep -q "FAIL  pattern SRAM is MX" $(BUILD)/rte_channel/check_floorplan_bad.log
 	grep -q "FAIL  port rx0_tvalid is on the west edge" $(BUILD)/rte_channel/check_floorplan_bad.log
 	grep -q "FAIL  chain 3 " $(BUILD)/rte_channel/check_floorplan_bad.log
+	grep -q "FAIL  1 scan flops are in no chain" $(BUILD)/rte_channel/check_floorplan_bad.log
 	grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/rte_channel/check_floorplan_bad.log
 	@echo "check_floorplan.tcl fails the damaged channel as expected"
 

@@ -928,8 +928,10 @@ gates and the tie cell are ``dont_touch``, so no repair or ECO round resizes, bu
 them, and the tie net is ``dont_touch`` too. The flop is left free of ``dont_touch``, because a
 ``dont_touch`` flop stops the tree builder; its clock pin is tied low, so it is on no clock net
 and the tree passes it by. The spare flops are stitched into no scan chain, since the chains are
-stitched before the spares are placed, and the project's scan, floorplan and reset checks leave
-out every instance named ``spare_*``. Instances are named ``spare_NNN_KIND`` (``spare_012_nand2``,
+stitched before the spares are placed. The project's scan shift and floorplan checks leave out a
+spare flop only while each of its pins is on its cluster's tie net: a spare flop that a change
+takes into the logic counts as any other scan flop, so a chain must hold it (the reset check
+reads the control outputs and counts no flops). Instances are named ``spare_NNN_KIND`` (``spare_012_nand2``,
 ``spare_012_flop``, ``spare_012_tie``).
 
 Count. The clusters take 1.5% of the level's standard-cell area when they are placed, that is of

@@ -12,7 +12,7 @@ DROP_FILES   := Makefile README.md
 
 .PHONY: drop-tree drop-bench drop-gds drop-gds-rte_channel drop-gds-rte_core drop-images drop-checks
 .PHONY: drop-scene drop-scene-equiv drop-scene-equiv-bad drop-synth-rte_scene
-.PHONY: signoff-drop-levels signoff-drop-checks $(foreach level,$(LEVELS),signoff-drop-$(level))
+.PHONY: signoff-drop-levels signoff-drop-checks signoff-drop-abstracts $(foreach level,$(LEVELS),signoff-drop-$(level))
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -154,7 +154,7 @@ $(SCENE_DROP)/carry.done: $(SCENE_DROP)/carry.stamp
 
 # Each [frozen] table starts from the base's database of its level. The figures
 # are recorded under the names rte_*-drop in the same runs/signoff.csv.
-signoff-drop-levels: $(foreach level,$(LEVELS),signoff-drop-$(level)) signoff-drop-checks
+signoff-drop-levels: $(foreach level,$(LEVELS),signoff-drop-$(level)) signoff-drop-checks signoff-drop-abstracts
 	@status=0; for level in $(LEVELS); do \
 	  grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$${level}_drop.log || { echo "$$level of the final revision is not signed off"; status=1; }; \
 	done; exit $$status
@@ -181,3 +181,8 @@ signoff-drop-rte_core: drop-gds-rte_core signoff-drop-rte_channel signoff-drop-r
 # The checks read the layouts only, so they run beside the top's sign-off
 signoff-drop-checks: drop-gds
 	$(MAKE) -C $(DROP_TREE) checks
+
+# The final revision's hand-off set takes every level's abstract and timing
+# views, the top's among them, from the tree's build folder
+signoff-drop-abstracts: drop-gds
+	$(MAKE) -C $(DROP_TREE) abstracts

@@ -14,6 +14,13 @@ source flow/common.tcl
 # target gets a hold cell ahead of its pin: the smallest that lifts its
 # slack on the views by the flat shortfall, while setup at SS keeps the floor.
 #
+# The round also holds the cells' slew limit on the extracted parasitics of
+# its input: a driver whose pin, or a load of whose net, is over the limit
+# takes the next drive strength of its kind. The routed ECO rounds repair
+# slew with repair_design, which in the final revision's first build of
+# release 1.1 left a BUFx2 that drives one bit of cfg_wdata to the four
+# channels at 359 ps against 320 ps.
+#
 # One round from ECO_INPUT to ECO_OUTPUT. Rerouting a net that a new cell
 # splits can move the arrival at the net's other loads: in its first build,
 # one round left a sibling register of a repaired endpoint 2.9 ps short at FF
@@ -137,14 +144,9 @@ foreach row $left {
   lassign $row pin slack name
   note [format "left     %-60s %7.1f ps (%s)" $pin $slack $name]
 }
-if {[llength $repair] == 0} {
-  note "Nothing to repair: no change"
-  write_db $build_dir/$output.odb
-  exit
-}
 
 # ----------------------------------------------------------------------------
-# Hold cells on the views
+# Slew and hold cells on the views
 # ----------------------------------------------------------------------------
 
 foreach corner $corners {
@@ -154,6 +156,105 @@ read_sdc constraints/rte_core_func.sdc
 # The shift mode's scan inputs are timed too: the scan enable is left free
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
+
+# Pins over the slew limit, from the timer's own report
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pins {}
+  foreach line $lines {
+    if {[string match *VIOLATED* $line]} {
+      if {[llength $line] != 5 || ![string is double -strict [lindex $line 2]]} {
+        error "flat hold: unparsed slew line: $line"
+      }
+      lappend pins [list [lindex $line 0] [lindex $line 1] [lindex $line 2]]
+    }
+  }
+  return $pins
+}
+
+# Buffers and inverters by drive strength, for the next size of a driver
+set drive_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc next_size {master} {
+  global drive_ladders
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind flavor]} {
+    return ""
+  }
+  foreach ladder $drive_ladders {
+    set index [lsearch -exact $ladder $kind]
+    if {$index >= 0 && $index + 1 < [llength $ladder]} {
+      set next [lindex $ladder [expr {$index + 1}]]_$flavor
+      if {[[ord::get_db] findMaster $next] ne "NULL"} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+# The incremental global route starts before the first change, so that it
+# sees every resized cell's nets
+set resized_insts {}
+set incremental 0
+for {set step 0} {$step < 6} {incr step} {
+  set violators [slew_violators $work_dir/slew_$step.txt]
+  if {![llength $violators]} {
+    break
+  }
+  if {!$incremental} {
+    global_route -start_incremental
+    set incremental 1
+  }
+  set drivers {}
+  foreach row $violators {
+    lassign $row name limit slew
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      error "flat hold: slew pin $name not found"
+    }
+    set driver ""
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      error "flat hold: no driver of $name"
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[regexp {^u_(scene|channel\d)$} [$inst getName]]} {
+      error "flat hold: $name is over the slew limit behind partition pin [get_full_name $driver]"
+    }
+    dict set drivers [$inst getName] [list $inst $name $slew $limit]
+  }
+  dict for {name row} $drivers {
+    lassign $row inst pin slew limit
+    set master [[$inst getMaster] getName]
+    set bigger [next_size $master]
+    if {$bigger eq ""} {
+      error "flat hold: $name ($master) drives $pin at $slew ps against $limit ps and has no larger size"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    if {[lsearch -exact $resized_insts $inst] < 0} {
+      lappend resized_insts $inst
+    }
+    note [format "slew     %-60s %7.1f ps against %.1f ps: %s %s -> %s" $pin $slew $limit $name $master $bigger]
+  }
+}
+if {[llength [slew_violators $work_dir/slew_end.txt]]} {
+  error "flat hold: pins stay over the slew limit after six steps ($work_dir/slew_end.txt)"
+}
+
+if {[llength $repair] == 0 && [llength $resized_insts] == 0} {
+  note "Nothing to repair: no change"
+  write_db $build_dir/$output.odb
+  exit
+}
 foreach cell $hold_cells {
   unset_dont_use [get_lib_cells $cell]
 }
@@ -173,7 +274,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
+if {!$incremental} {
+  global_route -start_incremental
+}
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set added 0
@@ -241,9 +344,11 @@ note "Hold cells added: $added"
 # Legalization and routing of the touched nets
 # ----------------------------------------------------------------------------
 
-# Only the new cells move
+# Only the new and resized cells move
 foreach inst $placed {
-  $inst setPlacementStatus LOCKED
+  if {[lsearch -exact $resized_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 foreach inst $placed {
@@ -251,7 +356,7 @@ foreach inst $placed {
 }
 
 set changed 0
-foreach inst $new_insts {
+foreach inst [concat $new_insts $resized_insts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {

@@ -317,9 +317,26 @@ proc scan_loads {net} {
   return $found
 }
 
+# An unused spare flop has every pin on its cluster's tie net and stays out
+# of the chains; one that a change has taken into the logic must be in one
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![regexp {^spare_[0-9]+_tie_lo$} [$net getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set scan_flops {}
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![unused_spare $inst]} {
     dict set scan_flops [$inst getName] 0
   }
 }

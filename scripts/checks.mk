@@ -22,10 +22,10 @@ check_netlists = $(foreach part,$(check_parts_$(1)),--netlist $(BUILD)/$(part)/$
 synth_netlists = $(foreach part,$(check_parts_$(1)),--netlist $(BUILD)/$(part)/synth.v)
 check_rtl      = $(addprefix --rtl ,$(shell python3 scripts/design_files.py designs/$(1).json))
 
-.PHONY: checks check-scan check-reset check-flat-timing check-targets checks-bad
+.PHONY: checks check-scan check-reset check-flat-timing check-targets check-spares checks-bad
 .PHONY: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level))
 
-checks: check-scan check-reset check-flat-timing check-targets
+checks: check-scan check-reset check-flat-timing check-targets check-spares
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -40,6 +40,18 @@ check-scan-$(1): $(foreach part,$(check_parts_$(1)),$(call check_db,$(part)))
 endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_check_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Spare cells against their rule (specification, Spare cells)
+# ----------------------------------------------------------------------------
+
+check-spares: $(foreach level,$(CHECK_LEVELS),$(call check_db,$(level)))
+	@mkdir -p $(CHECKS)/spares
+	status=0; for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level DATABASE=$(BUILD)/$$level/$(CHECK_STAGE).odb OUT=$(CHECKS)/spares/$$level.txt \
+	    $(OPENROAD) scripts/check_spares.tcl > $(CHECKS)/spares/$$level.log 2>&1 || status=1; \
+	  tail -1 $(CHECKS)/spares/$$level.txt 2>/dev/null || { echo "SPARE CHECK FAIL: $$level wrote no report"; status=1; }; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Control outputs known after reset, on RTL and netlists
@@ -116,6 +128,11 @@ checks-bad: $(call check_db,rte_channel) $(foreach level,$(CHECK_LEVELS),$(call 
 	  echo "scan_shift.py passed crossed chains"; exit 1; fi
 	grep -q "FAIL  chain 3 (core_clk): scan_out\[3\] never repeats scan_in\[3\]" $(CHECKS)/bad/scan.log
 	grep -q "FAIL  chain 4 (core_clk)" $(CHECKS)/bad/scan.log && exit 1 || true
+	if python3 scripts/scan_shift.py --level rte_channel $(call check_netlists,rte_channel) \
+	  $(addprefix --model ,$(SIM_MODELS)) --damage tests/cases/scan_used_spare.txt \
+	  --threads $(NUM_CORES) --out $(CHECKS)/bad/scan_spare > $(CHECKS)/bad/scan_spare.log 2>&1; then \
+	  echo "scan_shift.py passed a used spare flop outside the chains"; exit 1; fi
+	grep -q "FAIL  chains hold [0-9]* flops of the netlist's [0-9]* scan flops" $(CHECKS)/bad/scan_spare.log
 	if python3 scripts/reset_check.py --level rte_channel $(call check_rtl,rte_channel) \
 	  $(addprefix --model ,$(RTL_SIM_MODELS)) --damage tests/cases/reset_lost_state.txt \
 	  --out $(CHECKS)/bad/reset > $(CHECKS)/bad/reset.log 2>&1; then \
@@ -136,6 +153,14 @@ checks-bad: $(call check_db,rte_channel) $(foreach level,$(CHECK_LEVELS),$(call 
 	grep -q "FAIL  SLVT share of cells, rte_channel" $(CHECKS)/bad/targets.log
 	grep -q "FAIL  Channel between partitions, u_channel1 to u_scene" $(CHECKS)/bad/targets.log
 	grep -q "FAIL  Orientation, rte_channel u_pattern" $(CHECKS)/bad/targets.log
+	LEVEL=rte_channel DATABASE=$(call check_db,rte_channel) OUT=$(CHECKS)/bad/spares.txt \
+	  DAMAGE=tests/cases/spare_damage.tcl $(OPENROAD) scripts/check_spares.tcl > $(CHECKS)/bad/spares.log 2>&1 && \
+	  { echo "check_spares.tcl passed damaged spares"; exit 1; } || true
+	grep -q "FAIL  spare_001_nand2 is NAND2x2_ASAP7_75t_L, not NAND2x1_ASAP7_75t_L" $(CHECKS)/bad/spares.txt
+	grep -q "FAIL  spare_002_inv1 is not dont_touch" $(CHECKS)/bad/spares.txt
+	grep -q "FAIL  spare_003_flop is dont_touch" $(CHECKS)/bad/spares.txt
+	grep -q "FAIL  spare_004 has no xor2" $(CHECKS)/bad/spares.txt
+	grep -q "SPARE CHECK FAIL" $(CHECKS)/bad/spares.txt
 	@echo "every check fails its bad input"
 
 # Extracted parasitics only: a loaded net without them must fail the flat

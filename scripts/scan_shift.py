@@ -26,8 +26,12 @@ HELD = {"scan_en": 1, "test_mode": 1, "core_rst_n": 1, "apb_presetn": 1, "rst_n"
 SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_(L|R|SL)$")
 OTHER_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)\w*_ASAP7_75t_(L|R|SL)$")
 
-# Spare cells stay out of the chains
+# Unused spare cells stay out of the chains. A spare is unused while each of
+# its pins is on its cluster's tie net; one that a change has taken into the
+# logic is counted as any other flop, so that a chain must hold it.
 SPARE_PREFIX = "spare_"
+SPARE_PIN = re.compile(r"\.\w+\(\s*(\S*?)\s*\)")
+SPARE_TIE = re.compile(r"^spare_\d+_tie_lo$")
 
 # Bits compared beyond the longest possible chain
 MARGIN = 256
@@ -66,24 +70,37 @@ def count_flops(netlists, top):
     instance = sim_models.INSTANCE
     for path in netlists:
         with open(path) as handle:
-            for line in handle:
-                match = sim_models.DEFINITION.match(line)
-                if match:
-                    current = match.group(1)
-                    bodies[current] = {"scan": 0, "spare": 0, "other": [], "children": []}
+            lines = handle.readlines()
+        for index, line in enumerate(lines):
+            match = sim_models.DEFINITION.match(line)
+            if match:
+                current = match.group(1)
+                bodies[current] = {"scan": 0, "spare": 0, "other": [], "children": []}
+                continue
+            match = instance.match(line)
+            if not match or current is None or match.group(1) in sim_models.KEYWORDS:
+                continue
+            master, name = match.group(1), match.group(2)
+            if name.lstrip("\\").startswith(SPARE_PREFIX) and SCAN_FLOP.match(master):
+                text = match.group(3)
+                end = index
+                while ");" not in text:
+                    end += 1
+                    if end >= len(lines):
+                        raise CheckError(f"instance {name} in {path} has no end")
+                    text += lines[end]
+                nets = SPARE_PIN.findall(text)
+                if nets and all(SPARE_TIE.match(net) for net in nets):
+                    bodies[current]["spare"] += 1
                     continue
-                match = instance.match(line)
-                if not match or current is None or match.group(1) in sim_models.KEYWORDS:
-                    continue
-                master, name = match.group(1), match.group(2)
-                if name.lstrip("\\").startswith(SPARE_PREFIX):
-                    bodies[current]["spare"] += SCAN_FLOP.match(master) is not None
-                elif SCAN_FLOP.match(master):
-                    bodies[current]["scan"] += 1
-                elif OTHER_FLOP.match(master):
-                    bodies[current]["other"].append(name.lstrip("\\"))
-                else:
-                    bodies[current]["children"].append(master)
+            if name.lstrip("\\").startswith(SPARE_PREFIX) and not SCAN_FLOP.match(master):
+                continue
+            if SCAN_FLOP.match(master):
+                bodies[current]["scan"] += 1
+            elif OTHER_FLOP.match(master):
+                bodies[current]["other"].append(name.lstrip("\\"))
+            else:
+                bodies[current]["children"].append(master)
 
     def total(module, prefix):
         body = bodies[module]

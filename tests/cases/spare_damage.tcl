@@ -1,0 +1,14 @@
+# ============================================================================
+# spare_damage.tcl
+# Damaged copy of a level's spares for the spare-cell check
+# ============================================================================
+
+# One gate resized by a repair, one gate freed of dont_touch, one flop made
+# dont_touch, one cluster without its XOR2
+set block [ord::get_db_block]
+[$block findInst spare_001_nand2] swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_L]
+[$block findInst spare_002_inv1] setDoNotTouch 0
+[$block findInst spare_003_flop] setDoNotTouch 1
+set xor [$block findInst spare_004_xor2]
+$xor setDoNotTouch 0
+odb::dbInst_destroy $xor
