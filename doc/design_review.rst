@@ -151,8 +151,7 @@ required arrivals reachable with a few steps, the slew of the 136 um unbuffered 
 The spare-cell rule and the clock step of the core reset synchronizer (*Malton-RTE Echo-Synthesis
 Core: Block Specification*, sections 16 and 12.4) were read once by a reviewer who had only the
 requirements and the specification. The serious findings are given in the following table with
-the test or run that settles each. None of these tests has run yet, because release 1.1 has not
-been built past global routing of the partitions.
+the test or run that settles each. The results, from release 1.1 (run 19), follow the table.
 
 =====  =================================================  ==============================================
 Item   Finding                                            Test or run that settles it
@@ -177,6 +176,36 @@ C1     The step is not within the port skew limit by      Each synchronizer regi
        revisions with nothing changed near it, and one    tops, with about 10 ps to spare, recorded in
        step leaves 14 to 19 ps of the 47.05 ps limit.     the run record.
 =====  =================================================  ==============================================
+
+Results (run 19 record, section 9):
+
+- S1: the scan shift and floorplan checks now leave out a spare flop only while each of its
+  pins is on its cluster's tie net (commit ``674ccf6``; the release 1.1 run's own checks at
+  ``9176d93`` still left out every ``spare_*`` by name). Each check is seen to fail on a spare
+  flop taken into the logic: the scan shift check on the routed channel netlist with
+  ``spare_000_flop``'s data input moved to ``rst_n`` (``tests/cases/scan_used_spare.txt``:
+  ``FAIL  chains hold 3633 flops of the netlist's 3634 scan flops``), and the floorplan check
+  on the placed channel with the same change (``FAIL  1 scan flops are in no chain``). Both
+  are in ``make checks-bad`` and ``make check-floorplan-bad``. The reset check reads control
+  outputs and counts no flops. A trial metal-only change that routes a spare flop and a NAND2
+  and INV pair into the logic was not made.
+- S2: sign-off's ``constrained`` check on every routed level of both revisions, in both modes,
+  reported 0 register clock pins without a clock and 0 unconstrained endpoints, so the tied
+  spare flops raise no timing item there. The placed levels were not checked for this.
+- S4: at the top, 18 clusters (10 on the grid, 4 in the APB region, 4 in the east strip). In
+  ``scripts/check_spares.tcl``'s strips of rows of the routed base top, the APB region below the
+  scene holds 1 cluster, the east strip 14, the spine (5.40 um of rows, less than a cluster's
+  5.94 um row) 3, and the west strip (2.16 um) none. Every strip at least one cluster wide
+  holds a cluster. The farthest cell of any top cluster stands 4.7 um from its tie cell.
+- S7: sign-off's ``equiv`` proved every routed netlist with spares equal to its synthesized
+  netlist at every level of both revisions (the channel: 3,633 of 3,633 registers; the unused
+  spare flops drive nothing and are not among the compared registers). The trial change's
+  netlist does not exist, since the trial change was not made.
+- C1: with the step, the top's worst port register at SS is not a synchronizer register
+  (section 7 of the run 19 record gives the figures at SS, TT and FF on both routed tops), so
+  both synchronizer registers lie within the worst port skew, at least 16 ps inside the
+  47.05 ps limit. The step is still one buffer on each register and not a construction that
+  holds whatever the tree; that stands as an open item.
 
 The minor findings and questions were: one tie cell drives 26 inputs on a ``dont_touch`` net
 (S3), the region shares follow cell counts and give small regions few clusters (S5, answered by

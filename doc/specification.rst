@@ -886,6 +886,14 @@ output as a repaired endpoint came out 2.9 ps short at FF. The round is therefor
 time on the last round's routed database, until one finds no endpoint below the target, at most
 four times (``FLAT_HOLD_ROUNDS``); the flat timing check judges the result.
 
+The same round holds the cells' slew limit on its input's extracted parasitics. The routed ECO
+rounds repair slew with ``repair_design``, which in the first build of release 1.1 left a
+``BUFx2`` that the first round had inserted to drive one bit of ``cfg_wdata`` to the four
+channels at 359 ps of slew against 320 ps at SS. Each driver of a pin over the limit takes the
+next drive strength of its kind (buffers from ``BUFx2`` to ``BUFx24``, inverters from ``INVx1``
+to ``INVx13``), at most six steps, and the round fails if a pin stays over the limit. A round
+that finds neither a slew nor a hold endpoint to repair writes its input unchanged.
+
 The final revision's patch set holds its RTL, model, testbench and the sizing variant of the own
 target check (``TARGET_VARIANT``), and nothing of the flow: both revisions are built by one flow.
 
@@ -940,6 +948,13 @@ clusters. Timing repair and the tree add 8 to 15% to the cells afterwards, so th
 about 1.3 to 1.4% of the final standard-cell area, within the 1 to 2% that a metal-only change of
 a few gates a level needs: a changed decode or an added register stage of one bus bit takes one
 to three clusters, and the densest region holds about ten times that.
+
+At the top, whose own cells take only about 500 um\ :sup:`2`, the minimums decide the count:
+eight clusters wanted, of which three go to the regions, become 18 once each region takes its
+four and the grid's pitch squares over the narrow strips give ten. In release 1.1 (run 19) the
+channel holds 44 clusters (1.69% of its cell area at insertion, 1.57% of the final), the final
+revision's channel 43 (1.59%, 1.48%), the scene 30 (1.95%, 1.63%) and the top 18 (5.85%,
+4.78%).
 
 Clusters. Three fifths of the clusters stand on a square grid over the level's placeable area,
 that is the rows outside the macros and partitions and their 2.16 um halo. The pitch is the

@@ -19,4 +19,6 @@ place_pin -pin_name rx0_tvalid -layer M4 -location {0 10} -pin_size {0.048 0.048
 # A spare flop taken into the logic by a metal-only change: its data input
 # leaves the tie net, so the chains must hold it
 set spare [$block findInst spare_000_flop]
+[$block findNet spare_000_tie_lo] setDoNotTouch 0
 [$spare findITerm D] connect [[$block findBTerm rst_n] getNet]
+[$block findNet spare_000_tie_lo] setDoNotTouch 1

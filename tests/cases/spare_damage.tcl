@@ -6,9 +6,14 @@
 # One gate resized by a repair, one gate freed of dont_touch, one flop made
 # dont_touch, one cluster without its XOR2
 set block [ord::get_db_block]
-[$block findInst spare_001_nand2] swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_L]
+set nand [$block findInst spare_001_nand2]
+$nand setDoNotTouch 0
+$nand swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_L]
+$nand setDoNotTouch 1
 [$block findInst spare_002_inv1] setDoNotTouch 0
 [$block findInst spare_003_flop] setDoNotTouch 1
 set xor [$block findInst spare_004_xor2]
 $xor setDoNotTouch 0
+[$block findNet spare_004_tie_lo] setDoNotTouch 0
 odb::dbInst_destroy $xor
+[$block findNet spare_004_tie_lo] setDoNotTouch 1
