@@ -201,11 +201,12 @@ Results (run 19 record, section 9):
   netlist at every level of both revisions (the channel: 3,633 of 3,633 registers; the unused
   spare flops drive nothing and are not among the compared registers). The trial change's
   netlist does not exist, since the trial change was not made.
-- C1: with the step, the top's worst port register at SS is not a synchronizer register
-  (section 7 of the run 19 record gives the figures at SS, TT and FF on both routed tops), so
-  both synchronizer registers lie within the worst port skew, at least 16 ps inside the
-  47.05 ps limit. The step is still one buffer on each register and not a construction that
-  holds whatever the tree; that stands as an open item.
+- C1: on the routed tops of both revisions, every port register, the two synchronizer
+  registers among them, lies within 31.1 ps of the mean at SS, TT and FF (base: 31.1, 19.5 and
+  13.0 ps, each an output alignment register; final revision: 23.4, 18.6 and 22.9 ps, the
+  synchronizer's second register at TT and FF), so at least 15.9 ps inside the 47.05 ps limit.
+  The step is still one fixed buffer on each register and not a construction that holds
+  whatever the tree; that stands as an open item.
 
 The minor findings and questions were: one tie cell drives 26 inputs on a ``dont_touch`` net
 (S3), the region shares follow cell counts and give small regions few clusters (S5, answered by

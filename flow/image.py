@@ -35,6 +35,8 @@ groups = {
         ("output alignment", "#2ca02c", r"u_output_align\d|m_axis_"),
     ],
 }[level]
+# Spare cells at every level, drawn over the modules
+groups.append(("spare cells", "#d40000", r"spare_\d+_"))
 other = ("buffers, clock tree", "#b0b0b0")
 
 # ----------------------------------------------------------------------------

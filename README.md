@@ -9,32 +9,101 @@ levels: the top `rte_core`, one scene partition `rte_scene` and four channel par
 the azimuth-only base, and the final revision, which adds elevation steering and is built from
 the base's sources by the patch set in `eco/drop`.
 
-![Routed top level of the final revision with the scene partition and four channel partitions, top cells coloured by unit](runs/rte_core_drop_run17_final.png)
+![Routed top level of the final revision in release 1.1, with the scene partition and four channel partitions, top cells coloured by unit and spare cells in red](runs/rte_core_drop_run19_final.png)
 
-The picture shows the routed top level of the final revision (run 17 in `runs/index.rst`, its
-second build of the top), with the partitions as blocks and the top's cells coloured by unit.
-The base's top of run 17 is `runs/rte_core_run17_final.png` (runs 15 and 16's tops are
-`runs/rte_core_final.png` and `runs/rte_core_drop_final.png`). The partitions' pictures are
-`runs/rte_channel_run17_final.png` for the base's channel of run 17,
-`runs/rte_channel_drop_final.png` and `runs/rte_channel_final.png` for the channels of runs 16
-and 15 (run 17's final channel repeats run 16's), and `runs/rte_scene_final.png` for the scene,
-whose layout both revisions share.
+The picture shows the routed top level of the final revision in release 1.1 (run 19 in
+`runs/index.rst`, its second build of the top), with the partitions as blocks, the top's cells
+coloured by unit and the spare cells in red. Run 19's other levels are
+`runs/rte_core_run19_final.png` (base top), `runs/rte_channel_run19_final.png` and
+`runs/rte_channel_drop_run19_final.png` (the channels of both revisions) and
+`runs/rte_scene_run19_final.png` (the scene, whose layout both revisions share). The pictures
+of release 1.0 (run 17) are `runs/rte_core_drop_run17_final.png`,
+`runs/rte_core_run17_final.png` and `runs/rte_channel_run17_final.png`; runs 15 and 16's are
+`runs/rte_core_final.png`, `runs/rte_core_drop_final.png`, `runs/rte_channel_drop_final.png`,
+`runs/rte_channel_final.png` and `runs/rte_scene_final.png`.
 
-**Both revisions are signed off and released.** In run 17 (`runs/both_revisions.rst`), both
-revisions were built from a clean checkout in one clone and one build folder. `signoff run
---record` gave SIGNOFF PASS at `rte_channel`, `rte_scene` and `rte_core` of each revision,
-`signoff run --release` gave SIGNOFF PASS at every level of each revision, the project's own
-checks (scan shift, four-state reset simulation, flat timing of the top with its partitions,
-targets) passed on both, and `scripts/compare_layouts.tcl` found the revisions identical in
-outline, pins and macro and partition placement at every level. `make handoff` and `make
-handoff-drop` built the hand-off set of each revision, and each passed its check.
+**Both revisions are signed off and released as release 1.1**, with spare cells at every
+level, from one flow (Release 1.1 below, run 19 in `runs/release_1_1.rst`). Release 1.0 (run
+17, `runs/both_revisions.rst`) stays described below for comparison; its layouts have no spare
+cells.
 
-Run 17 began as one `make -j4 signoff` at commit `7260c7b`, which was stopped after 5 h and
-resumed target by target in the same build folder (Release 1.0). The final revision's top
-was built twice: with one flat hold round (`flow/flat_hold.tcl`) it signed off but its flat
-timing missed hold by 2.9 ps at FF on a register that the round had not touched, so commit
-`8e847e2` repeats the round until it finds nothing to repair, and the second build, from the
-same second ECO round's database, passed everything.
+## Release 1.1
+
+Release 1.1 is commit `fcbf911`, for both revisions, in the same outline, pins and macro
+placement as Release 1.0 (`flow/frozen` is unchanged). Later commits add the run record,
+`runs/signoff.csv`, the pictures and documents, and a colour for the spare cells in
+`flow/image.py`, which draws the pictures; they change no RTL, constraint or stage script.
+What changed from 1.0:
+
+- Spare cells at every level (`flow/spares.tcl`; *Malton-RTE Echo-Synthesis Core: Block
+  Specification*, section 16): clusters of thirteen cells (inverters and buffers in two drives,
+  NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2, AO22 as the 2:1 multiplexer, a scan flop, and a tie
+  cell), three fifths on a grid and two fifths in the regions where late changes land. Each
+  revision's hand-off set holds a spare-cell map of every level, and the integration notes
+  (section 7) say how a metal-only change uses it. `scripts/check_spares.tcl` checks every
+  cluster against the rule (`make check-spares`, part of `make checks`).
+- A flow that repeats: the placer's mirroring step is gone from placement and the clock tree
+  stage, and `make stamps` checks in CI that each stage's stamp hashes every script it sources.
+- One flow for both revisions: the core reset synchronizer's clock step and the flat hold round
+  run on both tops, and the flat hold round also holds the slew limit (specification, sections
+  12.4 and 15). The final revision's patch set holds only its RTL, model, testbench and sizing
+  variant.
+
+The figures come from run 19 (`runs/release_1_1.rst`): one `make -j4 signoff` in a fresh
+clone at `9176d93`, on a machine of the same kind with nothing else running, from 17:48 to
+20:37 (2 h 49 min). It built all six levels, signed off five of them, passed both revisions' own
+checks, and stopped on two faults that commit `674ccf6` fixes: the final revision's top missed
+sign-off's slew limit on one buffer (359.4 ps against 320 ps), and `make signoff` did not build
+the final revision's abstracts before its hand-off set. In the same folder, the two tops were
+then built again from their second ECO round's databases (the base's top came out unchanged) and
+signed off, and the remaining targets ran, target by target (record, sections 1 to 3). So the
+partitions come from the one-piece run and the final revision's top from its second build;
+release 1.1 as a whole has not been made by one `make signoff` in one piece.
+
+Both releases side by side, from their recorded sign-off runs (release 1.0: run 17; release
+1.1: run 19) and, for flat hold, from the project's flat timing check. Slacks are the worst of
+both modes; hold is over SS, TT and FF; port skew is the top's in the functional mode at SS / TT
+/ FF; cells are placed cells (the top's own); utilization is the flow's final figure over the
+placeable rows (for 1.1 with / without the spares); power at TT; IR is the worst rail's static
+drop.
+
+| Figure                    | 1.0 base          | 1.1 base                  | 1.0 final revision | 1.1 final revision        |
+|---------------------------|-------------------|---------------------------|--------------------|---------------------------|
+| Channel setup / hold      | +22.9 / +7.8 ps   | +25.3 / +7.8 ps           | +31.6 / +6.2 ps    | +27.0 / +7.6 ps           |
+| Scene setup / hold        | +8.6 / +1.1 ps    | +2.0 / +3.6 ps            | +8.6 / +1.1 ps     | +2.0 / +3.6 ps            |
+| Top setup / hold          | +161.5 / +7.4 ps  | +124.2 / +9.6 ps          | +82.8 / +10.4 ps   | +53.8 / +8.9 ps           |
+| Flat hold, worst (FF)     | +0.9 ps           | +5.9 ps                   | +1.1 ps            | +5.9 ps                   |
+| Top port skew SS/TT/FF    | 39.6 / 40.2 / 40.1 ps | 31.1 / 19.5 / 13.0 ps | 27.9 / 28.7 / 32.6 ps | 23.4 / 18.6 / 22.9 ps |
+| Channel cells, utilization| 31,163, 57.9%     | 31,701, 58.8% / 57.9%     | 32,591, 60.1%      | 33,097, 60.9% / 60.0%     |
+| Scene cells, utilization  | 18,380, 62.1%     | 18,774, 62.6% / 61.6%     | 18,380, 62.1%      | 18,774, 62.6% / 61.6%     |
+| Top cells (own)           | 3,214             | 3,453                     | 3,233              | 3,458                     |
+| Spare clusters ch/sc/top  | none              | 44 / 30 / 18              | none               | 43 / 30 / 18              |
+| Power (top with partitions)| 79.0 mW          | 79.0 mW                   | 78.8 mW            | 78.7 mW                   |
+| IR drop ch / sc / top     | 0.71 / 0.49 / 1.48% | 0.46 / 0.45 / 1.48%     | 0.47 / 0.49 / 1.48% | 0.46 / 0.45 / 1.47%      |
+
+Sign-off verdicts of release 1.1 (recorded runs, then `signoff run --release` each in a folder
+of its own):
+
+| Level         | Base, recorded / release        | Final revision, recorded / release |
+|---------------|---------------------------------|------------------------------------|
+| `rte_channel` | SIGNOFF PASS 28 / PASS 29       | SIGNOFF PASS 29 / PASS 30          |
+| `rte_scene`   | SIGNOFF PASS 28 / PASS 29       | SIGNOFF PASS 29 / PASS 30          |
+| `rte_core`    | SIGNOFF PASS 29 / PASS 30       | SIGNOFF PASS 30 (second build) / PASS 31 |
+
+The project's own checks passed on both revisions: scan shift through every chain, the
+four-state reset simulation on RTL, synthesized and final netlists, flat timing of each top with
+its partitions in both modes at SS, TT and FF, the targets, and the spare-cell check (run 19
+record, section 7). `make compare` found the revisions identical in outline, pins and macro and
+partition placement at every level, and `make compare-frozen` each level identical to
+`flow/frozen`. `make handoff` and `make handoff-drop` built each revision's set (HANDOFF CHECK PASS: 50 of 50
+files each), now with a spare-cell map of every level, and every SDC and pin read-back passed.
+
+The spare cells' counts, areas and the partitions' utilization with and without them are in the
+run 19 record, section 6: at placement, against the specification's 56% starting figure, the
+channel stands at 56.1% with spares and 55.3% without, the final revision's channel at 58.0% and
+57.2%, and the scene at 58.2% and 57.7%.
+
+![Routed channel partition of release 1.1 (base), cells coloured by unit, spare cells in red](runs/rte_channel_run19_final.png)
 
 ## Release 1.0
 
@@ -62,14 +131,15 @@ final-revision settings, the target check's bar, and the documents. In the clone
 and `make drop-gds` copied and patched the final revision's tree again and ran none of its
 stages.
 
-One `make signoff` of both revisions has not run from start to end in one invocation. From the
-stage times of run 17, one uninterrupted `make -j4 signoff` is estimated at about 8 h on
-this machine (the base's scene alone took 4 h 28 min to its views beside the two channels and a
-CI check); that figure is an estimate, not a measurement. The detailed router's CPU times put a
-floor under it: at the best parallel speed-up measured at eight threads, the scene's routing
-and the final revision's top after it need about 6 h even on a free machine, and jobs here are
-stopped after at most 6 h (run record, section 9). A stopped run resumes where it ended, since
-every stage is redone only when its inputs' content changes.
+One `make signoff` of both revisions did not run from start to end in one invocation for
+Release 1.0. The estimate of about 8 h given here before, with a 6 h floor from the detailed
+router's times, came from run 17's stage times on a machine shared with other builds and CI,
+and was wrong: the one-piece `make -j4 signoff` of release 1.1 (run 19), on the same kind of
+machine with nothing else running, built, checked and signed off both revisions in 2 h 49 min,
+the scene being the longest chain (1 h 45 min to its GDS). A clean clone of commit `1941cdb`
+(Release 1.0's flow) is reported to have run `make -j4 signoff` in one invocation in 2 h 54 min
+on such a machine (exit 0, every sign-off figure equal to run 17's); that run is not among this
+repository's run records.
 
 `signoff run --release` (each in a folder of its own, after the recorded run of its level or,
 for the scenes, 20 s after it):
@@ -93,7 +163,7 @@ in `build/handoff/base` at 22:13 and in `build/handoff/drop` at 23:00, the latte
 final revision's second top build), and each of the six SDC read-backs and three pin
 definition read-backs of each revision passed.
 
-## Targets and results
+## Targets and results of release 1.0
 
 The targets of the specification are listed below with the measured results of both
 revisions, base first. Figures marked RTL come from the testbench on the RTL
@@ -128,7 +198,7 @@ starting figure of 56%, and 60.1% once the tree, hold buffers and ECO are in; th
 netlist and layout are the base's. The base's channel did not repeat run 15 (Status), so
 the base's figures differ from run 15's by a few picoseconds and cells.
 
-## Sign-off verdicts
+## Sign-off verdicts of release 1.0
 
 | Level         | Base (run 17)               | Final revision (run 17)       |
 |---------------|-----------------------------|-------------------------------|
@@ -159,9 +229,10 @@ level).
 
 The top's clock tree is the one designed in the specification's clock tree section. In run 17
 the final revision's channels stand 10.8 to 10.9 ps after the top's registers at SS (the base's
-7.3 to 7.4 ps) and the scene 2.9 ps (2.7 ps), from the tree step's `cts_balance.txt`; the final
-revision's flow gives the core reset synchronizer one step ahead of each of its two registers
-(`eco/drop/flow.patch`; run 16 record, section 3).
+7.3 to 7.4 ps) and the scene 2.9 ps (2.7 ps), from the tree step's `cts_balance.txt`; release
+1.0's final revision gave the core reset synchronizer one step ahead of each of its two
+registers through `eco/drop/flow.patch` (run 16 record, section 3). In release 1.1 both
+revisions' flows take that step in `flow/balance.tcl`, and the patch set holds no flow change.
 
 ## RTL freeze
 
@@ -186,36 +257,24 @@ and clears.
 
 Open:
 
-- Release 1.1 is not built. The flow for it has landed: spare cells at every level
-  (`flow/spares.tcl`, specification section 16), no mirroring step, the core reset
-  synchronizer's clock step and the flat hold round in both revisions, and a CI check of the
-  stage stamps (`make stamps`, `make stamps-bad`). Only the base's two partitions have been
-  built with it, to global routing (channel 44 spare clusters, 70.6 um2, 1.69% of the cells at
-  insertion, setup -14.6 ps at SS; scene 27 clusters, setup -32.7 ps at SS and hold -3.4 ps at
-  FF before the ECO rounds). The one-piece `make -j4 signoff` of both revisions, the repeated
-  builds and the spare-cell checks that the design review's third section lists have not run.
-  Until then the release is 1.0, whose layouts have no spare cells, and the items below that
-  name the flow of 1.0 describe it.
-- One `make signoff` of both revisions has not run from start to end in one invocation (Release
-  1.0 above): run 17 was stopped after 5 h and resumed target by target, and its final revision's top was
-  built again after a flow change.
-- The base's channel did not repeat run 15 in run 17 from unchanged inputs: global routing's
-  repair gave hold +16.2 ps at SS where runs 11 and 15 gave +16.4 ps, and the routed channel
-  differs (31,163 cells, setup +22.9 ps, hold +7.8 ps at FF, still signed off). The base's top
-  of run 17 differs from run 15's with it. Run 18 found the cause: the placer's mirroring step
-  at the end of the clock tree stage (`optimize_mirroring`) gives one of two databases from a
-  byte-identical input, also with one thread. Without the step, two channel builds side by side
-  gave byte-identical databases at every stage to GDS, and the channel signed off (SIGNOFF PASS,
-  29 checks, not recorded; setup +20.6 ps, hold +7.3 ps, 31,121 cells). Taking the step out
-  changes every level's layout and needs a new run of both revisions to a release, so the flow
-  keeps it. Until then a rebuild can differ from the signed-off databases.
-- Flat hold at FF has little margin in both revisions: +0.9 ps on the base's scene-to-top
-  paths, which its flow does not repair against flat timing, and +1.1 ps inside the scene in
-  both. The top met hold on the partitions' views by +7.4 ps (base) and +10.4 ps (final).
-- The final revision's top differs from the base's flow by one patch, `eco/drop/flow.patch`,
-  which names the two registers of the core reset synchronizer for a clock step and turns on
-  the flat hold rounds. A rule that decided the step from a measured lead was tried and could
-  not tell the revisions apart on estimates before routing (run 16 record, section 3).
+- Release 1.1 was not made by one `make signoff` in one piece: the one-piece run of run 19
+  stopped on the final revision's top (one slew miss) and on its hand-off set (a missing
+  Makefile step), and the tops were built again after the fix, in the same folder (Release 1.1
+  above). No one-piece run has been made at the release commit.
+- The repeated builds of run 19 (record, section 8) did not cover every stage: every stage through global routing
+  repeated at every level of both revisions, and the scene's routed stages to GDS each repeated
+  from an identical input, but the routed stages of the channels and tops were not repeated in
+  run 19 (the channel's were in run 18).
+- The core reset synchronizer's clock step is one buffer ahead of each of its two registers,
+  placed by `flow/balance.tcl` in both revisions. In run 19 both registers lie within the top's
+  worst port skew (at most 31.1 ps at SS against 47.05 ps), but the step is a fixed buffer and
+  not a construction that holds the registers within the limit whatever the tree.
+- Hold has little margin in the scene: +3.6 ps at FF in its own sign-off run, and the worst flat
+  hold of each top with its partitions is +5.9 ps at FF. Every endpoint of the tops' own is at
+  least +5 ps in flat timing, as the flat hold round requires.
+- The spare cells have been checked against their rule and their exclusion from the scan and
+  floorplan checks has been seen to fail on a spare flop taken into the logic, but no trial
+  metal-only change has been routed with them (design review, section 3).
 - Eight mutants survive the sign-off command's check, listed below. None changes a port, so
   the sign-off bench cannot catch them. The project's property bench, which binds assertions
   into the RTL, catches each of them, but the command does not count it. The lost reset of
@@ -308,7 +367,7 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 | Command                  | What it does                                                                                                                               |
 |--------------------------|--------------------------------------------------------------------------------------------------------------------------------------------|
 | `make ci`                | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks, the floorplan check, the comparison's bad case, and the property bench on the RTL and its mutants |
-| `make -j4 signoff`       | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them (hours)       |
+| `make -j4 signoff`       | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them and builds both hand-off sets (2 h 49 min in run 19 on 15 free cores) |
 | `make props`             | runs the bench with the properties of `tb/props/rte_props.sv` bound into the RTL, from all-zeros and all-ones starts                  |
 | `make props-bad`         | applies each mutant survivor of `tests/cases/mutants` to a copy of the RTL and requires its property to fail                             |
 | `make cases`             | regenerates the test vectors in `tests/cases/` from the model                                                                              |
@@ -317,7 +376,9 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 | `make handoff-check-bad` | shows that the hand-off check and both read-backs fail on damaged copies of the base set                                                   |
 | `make drop-tree`         | writes the final revision's tree, a patched copy of the repository, in `build/drop`                                                        |
 | `make drop-gds`          | builds the final revision's levels in the tree, with the scene carried over from the base once `make drop-scene-equiv` passes              |
-| `make drop-checks`       | runs the own checks (scan, reset, flat timing, targets) on the final revision in the tree                                                  |
+| `make drop-checks`       | runs the own checks (scan, reset, flat timing, targets, spares) on the final revision in the tree                                          |
+| `make check-spares`      | checks every level's spare cells against the rule of the specification's section 16 (part of `make checks`)                               |
+| `scripts/compare_builds.py A B LEVEL STAGE` | compares one level's stage outputs in two build folders, byte for byte (global routing by its DEF and guides) |
 | `make compare`           | compares outline, pins and macro placement of both revisions at every level                                                                |
 | `make freeze`            | writes the frozen outline, pin and macro files of `flow/frozen` again from the signed-off databases (on purpose only)                      |
 
