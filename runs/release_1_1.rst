@@ -114,6 +114,16 @@ without comparing them), the partitions also ``levels``, and the base's runs ``f
 scene's two runs judge one layout, which the final revision carries over after ``make
 drop-scene-equiv`` proved its netlist equal to the base's.
 
+The verdict lines, as printed::
+
+    SIGNOFF PASS rte_channel-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rte_channel-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rte_scene-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rte_scene-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rte_core-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL rte_core-drop (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS rte_core-drop: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 The final revision's first top missed only ``electrical`` (``slew/func/SS`` and
 ``slew/shift/SS``: ``1 pins over; worst max_cap1438/Y 0.3594 ns (at most 0.32)``).
 
@@ -134,6 +144,15 @@ Level                       Verdict                         Time              Co
 ``rte_core`` (final)        SIGNOFF PASS, 31 checks         22:00 to 22:30    ``fcbf911``, second
                                                                               build
 ==========================  ==============================  ================  ====================
+
+The verdict lines, as printed::
+
+    SIGNOFF PASS rte_channel-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rte_channel-drop: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rte_scene-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rte_scene-drop: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rte_core-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rte_core-drop: 31 passed; not applicable: antenna, rebuilt, faults
 
 Each release run's ``record`` check compared its figures with those of the recorded run of the
 same layout and passed. The final revision's scene had a first release run from 20:39 that
