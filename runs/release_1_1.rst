@@ -294,7 +294,7 @@ Stage output              Channel (base)  Scene         Channel (final) Top (bas
 ``grt.odb``               DEF and guides  identical     identical       identical       identical
                           identical
 ``drt.odb``               not repeated    identical     not repeated    not repeated    not repeated
-``eco1.odb``              not repeated    not repeated not repeated    not repeated    not repeated
+``eco1.odb``              not repeated    identical     not repeated    not repeated    not repeated
 ``eco.odb``               not repeated    identical     not repeated    not repeated    not repeated
 ``final.odb``, ``.v``,    not repeated    identical     not repeated    not repeated    not repeated
 ``.def``
@@ -314,9 +314,11 @@ one-piece run's. A first attempt at the scene's detailed routing and its release
 stopped by the kernel's out-of-memory killer (exit 137 and -9) while too many runs shared the
 machine; both were run again.
 
-Not repeated: the scene's first ECO round (its two attempts were killed by the out-of-memory
-killer, exit 137, while the sign-off runs shared the machine), and the routed stages (detailed
-routing, ECO rounds, final stage and GDS) of both channels and both tops. The channel's routed stages were shown to repeat in run 18.
+The scene's first ECO round was repeated at the third attempt (22:32 to 22:57); the first two
+were killed by the out-of-memory killer (exit 137) while the sign-off runs shared the machine.
+
+Not repeated: the routed stages (detailed routing, ECO rounds, final stage and GDS) of both
+channels and both tops. The channel's routed stages were shown to repeat in run 18.
 
 9 The Design Review's Findings on Spares and the Synchronizer
 =============================================================

@@ -262,8 +262,8 @@ Open:
   Makefile step), and the tops were built again after the fix, in the same folder (Release 1.1
   above). No one-piece run has been made at the release commit.
 - The repeated builds of run 19 (record, section 8) did not cover every stage: every stage through global routing
-  repeated at every level of both revisions, and the scene's routed stages to GDS each repeated
-  from an identical input, but the routed stages of the channels and tops were not repeated in
+  repeated at every level of both revisions, and each of the scene's routed stages to GDS
+  repeated from an identical input, but the routed stages of the channels and tops were not repeated in
   run 19 (the channel's were in run 18).
 - The core reset synchronizer's clock step is one buffer ahead of each of its two registers,
   placed by `flow/balance.tcl` in both revisions. In run 19 both registers lie within the top's
