@@ -951,7 +951,7 @@ to three clusters, and the densest region holds about ten times that.
 
 At the top, whose own cells take only about 500 um\ :sup:`2`, the minimums decide the count:
 eight clusters wanted, of which three go to the regions, become 18 once each region takes its
-four and the grid's pitch squares over the narrow strips give ten. In release 1.1 (run 19) the
+four and the grid's pitch squares over the narrow strips give ten. In release 1.1 (runs 19 and 20) the
 channel holds 44 clusters (1.69% of its cell area at insertion, 1.57% of the final), the final
 revision's channel 43 (1.59%, 1.48%), the scene 30 (1.95%, 1.63%) and the top 18 (5.85%,
 4.78%).

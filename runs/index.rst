@@ -56,4 +56,10 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 19     2026-12-22  rte_core     GDS, sign-off   +124.2     0         +9.6      0         0      3,453 own   ``release_1_1.rst``
 19     2026-12-22  rte_core     drop, 1st top   +53.8      0         +8.9      0         0      3,458 own   ``release_1_1.rst``
 19     2026-12-22  rte_core     drop sign-off   +53.8      0         +8.9      0         0      3,458 own   ``release_1_1.rst``
+20     2026-12-22  rte_channel  GDS, sign-off   +25.3      0         +7.8      0         0      31,701      ``release_1_1_one_piece.rst``
+20     2026-12-22  rte_scene    GDS, sign-off   +2.0       0         +3.6      0         0      18,774      ``release_1_1_one_piece.rst``
+20     2026-12-22  rte_channel  drop sign-off   +27.0      0         +7.6      0         0      33,097      ``release_1_1_one_piece.rst``
+20     2026-12-22  rte_scene    drop carried    +2.0       0         +3.6      0         0      18,774      ``release_1_1_one_piece.rst``
+20     2026-12-22  rte_core     GDS, sign-off   +124.2     0         +9.6      0         0      3,453 own   ``release_1_1_one_piece.rst``
+20     2026-12-22  rte_core     drop sign-off   +53.8      0         +8.9      0         0      3,458 own   ``release_1_1_one_piece.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================

@@ -11,9 +11,10 @@ the base's sources by the patch set in `eco/drop`.
 
 ![Routed top level of the final revision in release 1.1, with the scene partition and four channel partitions, top cells coloured by unit and spare cells in red](runs/rte_core_drop_run19_final.png)
 
-The picture shows the routed top level of the final revision in release 1.1 (run 19 in
-`runs/index.rst`, its second build of the top), with the partitions as blocks, the top's cells
-coloured by unit and the spare cells in red. Run 19's other levels are
+The picture shows the routed top level of the final revision in release 1.1, with the
+partitions as blocks, the top's cells coloured by unit and the spare cells in red. It was drawn
+in run 19 (`runs/index.rst`, the second build of that run's top); run 20, the release's
+one-piece build, drew a byte-identical picture. Run 19's other levels are
 `runs/rte_core_run19_final.png` (base top), `runs/rte_channel_run19_final.png` and
 `runs/rte_channel_drop_run19_final.png` (the channels of both revisions) and
 `runs/rte_scene_run19_final.png` (the scene, whose layout both revisions share). The pictures
@@ -23,17 +24,17 @@ of release 1.0 (run 17) are `runs/rte_core_drop_run17_final.png`,
 `runs/rte_channel_final.png` and `runs/rte_scene_final.png`.
 
 **Both revisions are signed off and released as release 1.1**, with spare cells at every
-level, from one flow (Release 1.1 below, run 19 in `runs/release_1_1.rst`). Release 1.0 (run
+level, from one flow and one `make -j4 signoff` in one piece (Release 1.1 below, run 20 in
+`runs/release_1_1_one_piece.rst`). Release 1.0 (run
 17, `runs/both_revisions.rst`) stays described below for comparison; its layouts have no spare
 cells.
 
 ## Release 1.1
 
-Release 1.1 is commit `fcbf911`, for both revisions, in the same outline, pins and macro
-placement as Release 1.0 (`flow/frozen` is unchanged). Later commits add the run record,
-`runs/signoff.csv`, the pictures and documents, and a colour for the spare cells in
-`flow/image.py`, which draws the pictures; they change no RTL, constraint or stage script.
-What changed from 1.0:
+Release 1.1 is commit `4ce7735`, for both revisions, in the same outline, pins and macro
+placement as Release 1.0 (`flow/frozen` is unchanged). Later commits add run 20's record and
+documents; they change no RTL, constraint, stage script or sign-off configuration. What changed
+from 1.0:
 
 - Spare cells at every level (`flow/spares.tcl`; *Malton-RTE Echo-Synthesis Core: Block
   Specification*, section 16): clusters of thirteen cells (inverters and buffers in two drives,
@@ -49,19 +50,32 @@ What changed from 1.0:
   12.4 and 15). The final revision's patch set holds only its RTL, model, testbench and sizing
   variant.
 
-The figures come from run 19 (`runs/release_1_1.rst`): one `make -j4 signoff` in a fresh
-clone at `9176d93`, on a machine of the same kind with nothing else running, from 17:48 to
-20:37 (2 h 49 min). It built all six levels, signed off five of them, passed both revisions' own
-checks, and stopped on two faults that commit `674ccf6` fixes: the final revision's top missed
-sign-off's slew limit on one buffer (359.4 ps against 320 ps), and `make signoff` did not build
-the final revision's abstracts before its hand-off set. In the same folder, the two tops were
-then built again from their second ECO round's databases (the base's top came out unchanged) and
-signed off, and the remaining targets ran, target by target (record, sections 1 to 3). So the
-partitions come from the one-piece run and the final revision's top from its second build;
-release 1.1 as a whole has not been made by one `make signoff` in one piece.
+The figures come from run 20 (`runs/release_1_1_one_piece.rst`). It was one `make -j4
+signoff` in a fresh clone at `4ce7735`, on a machine of the same kind with nothing else running,
+from 23:11 to 02:00 (2 h 49 min), with exit status 0. Its level times, from start to the end of
+each recorded sign-off run:
+
+- channels: 60 and 59 min;
+- scene: 1 h 55 min;
+- base top: 48 min, from 00:56;
+- final revision's top: 60 min, from 00:56.
+
+That one invocation did the following:
+
+- built both revisions;
+- signed off all six levels;
+- passed both revisions' own checks;
+- compared the revisions with each other and with `flow/frozen`;
+- built and checked both hand-off sets.
+
+The release runs followed in the same folder. Every sign-off figure equals run 19's, and every
+stage output of every level, from synthesis to GDS, is identical to run 19's (record, section
+6). Run 19 (`runs/release_1_1.rst`) was the first one-piece attempt, at `9176d93`. It stopped
+on two faults that commit `674ccf6` fixes: a slew miss on one buffer of the final revision's
+top, and a missing Makefile step before that revision's hand-off set.
 
 Both releases side by side, from their recorded sign-off runs (release 1.0: run 17; release
-1.1: run 19) and, for flat hold, from the project's flat timing check. Slacks are the worst of
+1.1: run 20, whose figures equal run 19's) and, for flat hold, from the project's flat timing check. Slacks are the worst of
 both modes; hold is over SS, TT and FF; port skew is the top's in the functional mode at SS / TT
 / FF; cells are placed cells (the top's own); utilization is the flow's final figure over the
 placeable rows (for 1.1 with / without the spares); power at TT; IR is the worst rail's static
@@ -81,19 +95,19 @@ drop.
 | Power (top with partitions)| 79.0 mW          | 79.0 mW                   | 78.8 mW            | 78.7 mW                   |
 | IR drop ch / sc / top     | 0.71 / 0.49 / 1.48% | 0.46 / 0.45 / 1.48%     | 0.47 / 0.49 / 1.48% | 0.46 / 0.45 / 1.47%      |
 
-Sign-off verdicts of release 1.1 (recorded runs, then `signoff run --release` each in a folder
-of its own):
+Sign-off verdicts of release 1.1 in run 20 (the recorded runs of `make signoff`, then `signoff
+run --release` each in a folder of its own):
 
 | Level         | Base, recorded / release        | Final revision, recorded / release |
 |---------------|---------------------------------|------------------------------------|
 | `rte_channel` | SIGNOFF PASS 28 / PASS 29       | SIGNOFF PASS 29 / PASS 30          |
 | `rte_scene`   | SIGNOFF PASS 28 / PASS 29       | SIGNOFF PASS 29 / PASS 30          |
-| `rte_core`    | SIGNOFF PASS 29 / PASS 30       | SIGNOFF PASS 30 (second build) / PASS 31 |
+| `rte_core`    | SIGNOFF PASS 29 / PASS 30       | SIGNOFF PASS 30 / PASS 31          |
 
 The project's own checks passed on both revisions: scan shift through every chain, the
 four-state reset simulation on RTL, synthesized and final netlists, flat timing of each top with
-its partitions in both modes at SS, TT and FF, the targets, and the spare-cell check (run 19
-record, section 7). `make compare` found the revisions identical in outline, pins and macro and
+its partitions in both modes at SS, TT and FF, the targets, and the spare-cell check, all within
+`make signoff` (run 20 record, section 4). `make compare` found the revisions identical in outline, pins and macro and
 partition placement at every level, and `make compare-frozen` each level identical to
 `flow/frozen`. `make handoff` and `make handoff-drop` built each revision's set (HANDOFF CHECK PASS: 50 of 50
 files each), now with a spare-cell map of every level, and every SDC and pin read-back passed.
@@ -134,9 +148,10 @@ stages.
 One `make signoff` of both revisions did not run from start to end in one invocation for
 Release 1.0. The estimate of about 8 h given here before, with a 6 h floor from the detailed
 router's times, came from run 17's stage times on a machine shared with other builds and CI,
-and was wrong: the one-piece `make -j4 signoff` of release 1.1 (run 19), on the same kind of
-machine with nothing else running, built, checked and signed off both revisions in 2 h 49 min,
-the scene being the longest chain (1 h 45 min to its GDS). A clean clone of commit `1941cdb`
+and was wrong. On the same kind of machine with nothing else running, the one-piece `make -j4
+signoff` runs of release 1.1 took 2 h 49 min each, with the scene as the longest chain (1 h 44
+to 1 h 45 min to its GDS). Run 19 stopped on two faults; run 20, at the release commit, ended
+with exit status 0. A clean clone of commit `1941cdb`
 (Release 1.0's flow) is reported to have run `make -j4 signoff` in one invocation in 2 h 54 min
 on such a machine (exit 0, every sign-off figure equal to run 17's); that run is not among this
 repository's run records.
@@ -257,16 +272,11 @@ and clears.
 
 Open:
 
-- Release 1.1 was not made by one `make signoff` in one piece: the one-piece run of run 19
-  stopped on the final revision's top (one slew miss) and on its hand-off set (a missing
-  Makefile step), and the tops were built again after the fix, in the same folder (Release 1.1
-  above). No one-piece run has been made at the release commit.
-- The repeated builds of run 19 (record, section 8) did not cover every stage: every stage through global routing
-  repeated at every level of both revisions, and each of the scene's routed stages to GDS
-  repeated from an identical input, but the routed stages of the channels and tops were not repeated in
-  run 19 (the channel's were in run 18).
+- The repeat of the whole flow (run 20 record, section 6) compares run 20 with run 19's folder,
+  whose tops' last stages came from a second build; no second one-piece build was made beside
+  run 20. Every stage output of every level of both revisions was identical.
 - The core reset synchronizer's clock step is one buffer ahead of each of its two registers,
-  placed by `flow/balance.tcl` in both revisions. In run 19 both registers lie within the top's
+  placed by `flow/balance.tcl` in both revisions. In runs 19 and 20 both registers lie within the top's
   worst port skew (at most 31.1 ps at SS against 47.05 ps), but the step is a fixed buffer and
   not a construction that holds the registers within the limit whatever the tree.
 - Hold has little margin in the scene: +3.6 ps at FF in its own sign-off run, and the worst flat
@@ -367,7 +377,7 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 | Command                  | What it does                                                                                                                               |
 |--------------------------|--------------------------------------------------------------------------------------------------------------------------------------------|
 | `make ci`                | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks, the floorplan check, the comparison's bad case, and the property bench on the RTL and its mutants |
-| `make -j4 signoff`       | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them and builds both hand-off sets (2 h 49 min in run 19 on 15 free cores) |
+| `make -j4 signoff`       | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them and builds both hand-off sets (2 h 49 min in run 20 on 15 free cores) |
 | `make props`             | runs the bench with the properties of `tb/props/rte_props.sv` bound into the RTL, from all-zeros and all-ones starts                  |
 | `make props-bad`         | applies each mutant survivor of `tests/cases/mutants` to a copy of the RTL and requires its property to fail                             |
 | `make cases`             | regenerates the test vectors in `tests/cases/` from the model                                                                              |
