@@ -236,6 +236,19 @@ Stage output              Channel (base)    Scene             Channel (final)   
                           for dates         for dates         for dates         for dates         for dates
 ========================  ================  ================  ================  ================  ================
 
+The first 16 hexadecimal digits of the SHA-256 of some of these outputs, equal in both
+builds:
+
+=======================  ==================  ==================  ==================  ==================
+Level                    ``grt.odb``         ``drt.odb``         ``final.odb``       ``final.def``
+=======================  ==================  ==================  ==================  ==================
+``rte_channel`` (base)   c9a35a8e573d9f71    7819538cf235d291    c2e1c5254cb64fd2    0134770cf0f1bb24
+``rte_channel`` (final)  40d37e4aa418c67f    fc42f98394751ac1    8f8910437dc891dc    0e675dd255111754
+``rte_scene``            e465aa6378859ce0    76b93310d8864be0    253f426acf533475    dc1bfaf464c8235a
+``rte_core`` (base)      576bb0b78f7f7063    ff447da368f1c255    83b37fae264e6aec    6620a8242065d739
+``rte_core`` (final)     be87993e33701e38    ff3a7b757dd682ed    d5ba479f12471bc3    a9bf28c6ab4f2b0c
+=======================  ==================  ==================  ==================  ==================
+
 Each comparison ended ``COMPARE BUILDS PASS``. The final revision's scene, which its tree
 carries over from the base, also compared identical at every stage. The base channel's
 ``grt.odb`` is identical this time in its bytes too. In runs 18 and 19 it differed in bytes
