@@ -276,9 +276,11 @@ stamps-bad:
 	grep -q "^STAMP CHECK FAIL" $(BUILD)/ci/stamps_bad.log
 	@echo "check_stamps.py fails the damaged stamp list as expected"
 
-ci: stamps stamps-bad design-bench place-rte_channel early check-floorplan check-floorplan-bad compare-bad props props-bad
+ci: stamps stamps-bad design-bench place-rte_channel early check-floorplan check-floorplan-bad compare-bad props props-bad \
+  metal1-benches metal1-bench-1_1
 
-# Both revisions from a clean build to GDS, the command on each level, the
+# Release 1.1 of both revisions from a clean build to GDS, the command on
+# each level, and release 1.2 on it (eco/metal1.mk). For release 1.1: the
 # project's own checks on each, the comparison of their layouts with each
 # other and with flow/frozen, and the hand-off set of each revision. Run with
 # -j4: the base's two partitions and the final revision's channel are built
@@ -294,11 +296,33 @@ signoff:
 	$(MAKE) clean
 	rm -rf $(SIGNOFF_LOGS)
 	status=0; \
+	$(MAKE) release-1_1 || status=1; \
+	$(MAKE) release-1_2 || status=1; \
+	exit $$status
+
+# Release 1.1 alone, as it was released, from the same checkout
+signoff-1_1:
+	$(MAKE) clean
+	rm -rf $(SIGNOFF_LOGS)
+	$(MAKE) release-1_1
+
+.PHONY: signoff-1_1 release-1_1 release-1_2
+release-1_1:
+	status=0; \
 	$(MAKE) -k signoff-levels signoff-drop-levels || status=1; \
 	$(MAKE) compare || status=1; \
 	$(MAKE) compare-frozen || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-drop || status=1; \
+	exit $$status
+
+release-1_2:
+	status=0; \
+	$(MAKE) -k signoff-metal1-levels || status=1; \
+	$(MAKE) compare-metal1 || status=1; \
+	$(MAKE) handoff-metal1 || status=1; \
+	$(MAKE) handoff-metal1-drop || status=1; \
+	$(MAKE) metal1-repeat || status=1; \
 	exit $$status
 
 signoff-levels: $(foreach level,$(LEVELS),signoff-$(level)) checks abstracts
@@ -440,11 +464,16 @@ include scripts/props.mk
 # Final revision tree, layout and sign-off (make drop-tree, drop-gds, drop-checks)
 include eco/drop.mk
 
+# Release 1.2, the metal-only change of both revisions on release 1.1
+include eco/metal1.mk
+include eco/metal1_bench.mk
+
 # ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core $(BUILD)/placed $(BUILD)/handoff $(DROP_TREE)
+	rm -rf $(BUILD)/rte_channel $(BUILD)/rte_scene $(BUILD)/rte_core $(BUILD)/placed $(BUILD)/handoff $(DROP_TREE) \
+	  $(M1_TREE) $(M1_DROP_TREE) $(M1_NOTES) $(M1_REPEAT)
 
 FORCE:

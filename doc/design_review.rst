@@ -216,3 +216,69 @@ before the top's tree may take sites of the scripted trunk or the strip register
 channel has been shown to repeat (S10), a ``BUFx4`` tracks the clock gate's delay poorly across
 corners (C2), the reset input's recovery and removal timing is not stated (C3), and the step
 buffers are not ``dont_touch`` (C4).
+
+
+4 Release 1.2 change
+====================
+
+The gate-level change of release 1.2 and the specification's section on metal-only changes
+(*Malton-RTE Echo-Synthesis Core: Block Specification*, sections 17.1 to 17.8) were read once by
+a reviewer who had only the requirements, the specification and the interface. The reading
+came after the first trial layouts of the change and before its sign-off runs. The serious
+findings are given in the following table with the test or run that settles each, and the
+results follow the table.
+
+=====  =================================================  ==============================================
+Item   Finding                                            Test or run that settles it
+=====  =================================================  ==============================================
+M1     Software written for 1.1 that reads ``ID[15:8]``   The interface states that ``ID[11:8]`` alone
+       as one revision field gets 0x11 or 0x12 on a       gives the base-layer revision and that bits
+       part of release 1.2.                               15:12 must be masked; the bench reads both
+                                                          ``ID`` values.
+M2     Only the level's worst slack guards the paths      ``scripts/metal_targets.py`` reports the worst
+       through the rerouted nets that gain load, such     path through every touched net against the
+       as the status decode and the reset.                start and holds it to the endpoint bars.
+M3     The flop's clock leaf is routed again and its      Clock arrival at every sink of the leaf at
+       arrivals change, which moves the scene's port      SS, TT and FF in both layouts; the scene's
+       registers and mean arrival.                        mean arrival in its views; the tops' flat
+                                                          timing and port skew.
+M4     Hold on the new short paths is not estimated       Hold of every changed endpoint at TT and FF
+       and the stage has no way to repair it.             in both modes.
+M5     The function table did not give the OAI21's        The table gives every pin; the edited
+       inputs, so the set term looked free of the         netlist is proved equal to the RTL before
+       record stage and the reset.                        routing.
+M6     The frozen check compares cells by master and      ``scripts/metal_layers.py`` compares the
+       place, so a flipped cell or a stray base-layer     COMPONENTS of the DEFs, orientation
+       shape could pass.                                  included.
+M7     Nothing holds the claim that no other net's        ``scripts/metal_layers.py --touched`` fails
+       wiring changes.                                    any other net whose wiring differs.
+=====  =================================================  ==============================================
+
+Results (run 21, ``runs/release_1_2_development.rst``):
+
+- M1: the interface's section 4.1 states the mask. The bench's registers run reads
+  0x5254_1108 and 0x5254_1208 in the two trees and fails on the 1.1 RTL with
+  ``52540108, expected 52541108``.
+- M2: the first layout loaded ``_10842_`` (not ``hit_status``) with two more gates 20 um away,
+  and the scene's path through it into the table's write clock gate fell from +26.6 ps to
+  -9.5 ps at SS. The change now puts ``spare_005_buf4`` on that net and moves the nine loads with
+  270 ps or more of slack onto the buffer, and the path reads +56.7 ps.
+- M3: on ``clknet_leaf_83_core_clk_regs`` the sinks' arrival rose by 0.6 to 1.0 ps at every
+  corner, and their spread stayed within 0.9 ps. The scene's mean arrival rose from 282.34 to
+  282.48 ps at SS.
+- M4: the hold of every changed endpoint is at least +16.3 ps at FF and +25.1 ps at TT.
+- M5: section 17.5 gives every pin. The edited netlist of each level passed ``equiv`` before
+  routing (4,091 of 4,091 registers at the scene), and release 1.1's unchanged netlist failed it
+  (``played_clamped`` has no partner, ``cfg_rdata[8]`` differs).
+- M6 and M7: the layer comparison found the components and pins of every changed level equal
+  to release 1.1's, and only the change's own nets rewired.
+
+The minor findings were: the scene's used gates were miscounted (M8, corrected), the proofs
+hold ``scan_en`` at 0, so the restitch rests on the scan shift check (M9), the rule for unused
+inputs was unsafe for inputs where 0 controls the gate (M10, reworded, and the spare check now
+fails a used cell that keeps an input on the tie), the stock rules of the kit's deck (M11, judged
+by sign-off), the chain lengths (M12), the STATUS read in the cycle of a set (M13, interface case
+34), the NOR2 left with an open output at each top (M14), the net names of the final revision's
+top (M15, its own change list and ``equiv`` run), the large nets that the change reroutes whole
+(M16, stated as layers touched) and the start of the new register's paths (M17, read data
+registers, not the SRAM).

@@ -260,7 +260,8 @@ top new views, and all four channel copies change together.
   nearest the logic that it touches, from the map.
 - Clear ``dont_touch`` on the chosen spares and their tie net, disconnect the chosen inputs from
   the tie net, and connect the spares by script. A spare flop gets its clock from the nearest
-  leaf net of the tree, in place of the tie, and joins no scan chain.
+  leaf net of the tree, in place of the tie, its scan enable from the scan enable net, and its
+  scan input from a restitch of a chain.
 - Run an incremental global route, destroy the wires of every net whose pins changed, and route
   them again in detail, as the flow's ECO rounds do, with the placement and the lower layers
   held. Then extract, run the project's checks and sign off the level again, with the
@@ -268,7 +269,15 @@ top new views, and all four channel copies change together.
 - Write the level's map again. The changed spares then read ``used``.
 
 The SDFHx1 has only an inverted output (QN), so a spare flop that replaces a register with a
-true output needs the cluster's inverter. No change has yet been made this way on this core.
+true output needs the cluster's inverter. The rules of a change are given in *Malton-RTE
+Echo-Synthesis Core: Block Specification*, section 17.
+
+Release 1.2 is the first change made this way. It adds ``STATUS.PLAYED_CLAMPED`` in the scene
+and the metal revision in ``ID[15:12]`` at the top, on release 1.1's routed databases and with
+their spares alone. The scene is changed once for both revisions and each revision's top on its
+own, and the channels stay those of release 1.1. In release 1.2's hand-off set of each revision,
+each level's folder holds an ECO note, ``<level>_eco.txt``, with the spares that the change used,
+the nets that it cut and added, and the metal and via layers that it touched.
 
 
 8 Status

@@ -187,7 +187,7 @@ table.
 =========  =====================  =========  ==============  ==================================
 Address    Name                   Access     Reset           Contents
 =========  =====================  =========  ==============  ==================================
-0x0000     ``ID``                 RO         0x5254_0108     identification
+0x0000     ``ID``                 RO         by release      identification
 0x0004     ``CONTROL``            RW         0x0000_0000     trigger enable
 0x0008     ``SWAP``               RW         0x0000_0000     table swap request and state
 0x000C     ``SCENE_COUNT``        RW         0x0000_0000     scene count of the shadow table
@@ -203,7 +203,10 @@ The fields of these registers are given in the following table.
 Register                 Bits     Field                 Description
 =======================  =======  ====================  =========================================
 ``ID``                   31:16    device code           0x5254
-``ID``                   15:8     ``REVISION``          1 in the base, 2 in the final revision
+``ID``                   15:12    ``METAL_REVISION``    metal-only changes of the part, 0 up to
+                                                        release 1.1, 1 from release 1.2
+``ID``                   11:8     ``REVISION``          base-layer revision, 1 in the base, 2 in
+                                                        the final revision
 ``ID``                   7:0      ``NUM_SCATTERERS``    N, 8 in this build
 ``CONTROL``              0        ``TRIG_ENABLE``       1 lets triggers start switches
 ``SWAP``                 0        ``PENDING``           write 1 to request a swap at the next
@@ -218,6 +221,9 @@ Register                 Bits     Field                 Description
 ``STATUS``               3        ``FILLED``            1 once 2,048 samples have been written
                                                         after the core reset
 ``STATUS``               7:4      ``SCENE``             index of the scene that plays
+``STATUS``               8        ``PLAYED_CLAMPED``    sticky, set when the delay of an enabled
+                                                        record was clamped, write 1 to clear,
+                                                        from release 1.2 (reads 0 in 1.1)
 ``DROPPED_TRIGGERS``     15:0     ``COUNT``             dropped triggers, saturating at 65,535,
                                                         any write clears
 =======================  =======  ====================  =========================================
@@ -229,6 +235,27 @@ core reset ``ACTIVE_TABLE`` is 0, so table 1 is the shadow. ``STATUS.SCENE``,
 not at the commit. ``DELAY_CLAMPED`` is set for every record that the sequencer reads with a
 delay above 1,984, whether the record is enabled or not. The record layout is given in *Malton-RTE
 Echo-Synthesis Core: Block Specification*, section 6.1.
+
+From release 1.2, ``PLAYED_CLAMPED`` is set for every record that the sequencer reads with its
+enable bit at 1 and a delay above 1,984, at the same edge at which that record sets
+``DELAY_CLAMPED``. A disabled record with such a delay sets ``DELAY_CLAMPED`` alone. Both bits
+are 0 after a core reset, and each is set and cleared on its own: a write of 1 to bit 0 clears
+only ``DELAY_CLAMPED``, a write of 1 to bit 8 only ``PLAYED_CLAMPED``, and a write of 0x101
+both. In release 1.1 bit 8 of ``STATUS`` is unused, reads 0 and ignores writes. The reset value
+of ``STATUS`` is 0x0000_0000 in both releases.
+
+The value of ``ID`` in each release and revision is given in the following table. Software reads
+``METAL_REVISION`` to tell a part of release 1.2 from one of release 1.1, and ``ID[11:8]`` alone
+for the base-layer revision. Up to release 1.1 bits 15:8 were documented as one revision field.
+Software that compares the whole of ``ID[15:8]`` with 1 or 2 reads 0x11 or 0x12 on a part of
+release 1.2 and must mask bits 15:12.
+
+================  ==============  ==============
+Release           Base            Final revision
+================  ==============  ==============
+1.0 and 1.1       0x5254_0108     0x5254_0208
+1.2               0x5254_1108     0x5254_1208
+================  ==============  ==============
 
 4.2 Channel partition registers
 -------------------------------
@@ -332,7 +359,8 @@ that starts after it has not.
 ------------
 
 The outcome of every case in which requests meet on one address or resource is given in the
-following table. "Order free" means that either outcome is correct.
+following table. "Order free" means that either outcome is correct. Cases 32 to 34 apply from
+release 1.2, which adds ``STATUS.PLAYED_CLAMPED`` (section 4.1).
 
 =====  ==============================================  ================================================
 Case   Requests that meet                              Outcome
@@ -396,6 +424,12 @@ Case   Requests that meet                              Outcome
                                                        it is still high at edge T0 + 257.
 31     ``chirp_trig`` high while a core reset ends     no trigger until ``chirp_trig`` has been
                                                        sampled low after the reset
+32     ``STATUS.PLAYED_CLAMPED`` clear and a new       the bit stays set
+       clamp of an enabled record in the same cycle
+33     write of 0x101 to ``STATUS`` and a clamp of a   ``DELAY_CLAMPED`` stays set and
+       disabled record in the same cycle               ``PLAYED_CLAMPED`` clears
+34     ``STATUS`` read in the cycle at which a clamp   the read returns the bits before the set, and
+       sets ``DELAY_CLAMPED`` or ``PLAYED_CLAMPED``    the next read returns them set
 =====  ==============================================  ================================================
 
 

@@ -182,7 +182,8 @@ Margin, rounding down to whole words        -14
 The margin is more than one eight-cycle frame of the slot schedule. The sequencer clamps a
 record delay above 1,984 to 1,984 and sets ``STATUS.DELAY_CLAMPED``. Without the clamp a larger
 delay would read a word that the packer has already overwritten, and the target would appear
-near the minimum range.
+near the minimum range. From release 1.2 the sequencer also sets ``STATUS.PLAYED_CLAMPED`` when
+the clamped record is enabled (section 17.4).
 
 
 5 Doppler accumulators
@@ -981,7 +982,265 @@ the spares. Each revision's hand-off set holds a spare-cell map of every level (
 location and orientation), and the integration notes say how a metal-only change uses it.
 
 
-17 References
+17 Metal-only changes and release 1.2
+=====================================
+
+Release 1.1 is the hand-off layout of both revisions. A change after hand-off is made in metal
+only, on the spare cells of section 16, so that the masks of the base layers stay valid and only
+those of the changed metal and via layers are made again. Each such change is one set of RTL
+changes for both revisions, and its layout is a scripted stage on the routed databases of the
+release before it. Release 1.2 makes the first.
+
+17.1 Rules
+----------
+
+Every cell of the release before the change keeps its master, place and orientation at every
+level, fill and tap cells included, and every base layer is unchanged. The outline, pins, pin
+order, ports and the placement of the macros and partitions stay as in ``flow/frozen``. No cell
+is added, removed, moved or resized, so no resizer, placer or clock tree step runs. A change may
+alter only the connections of cell pins and the wires and vias on the level's routing layers
+(M1 to M6 in a partition, M1 to M7 at the top). Hold and slew that the change needs are repaired
+with spare buffers or with wire.
+
+A change inside a partition is made in that partition, whose new views the top then reads. The
+four channel partitions share one layout, so a channel change applies to all four copies. Both
+revisions share the scene's layout (section 15), so a scene change is made once and serves both.
+Each revision's top is changed on its own database.
+
+17.2 Spare cells in a change
+----------------------------
+
+A change uses the free spares nearest the logic that it touches, chosen from the level's
+spare-cell map. The ``dont_touch`` of the chosen spares and of their clusters' tie nets is
+lifted for each connection and set again after it, and that of no other cell or net is touched. The spares are connected as follows:
+
+- A used gate's inputs are taken off its cluster's tie net and connected to the change's nets,
+  and its output drives a new net. Every input of a used gate leaves the tie net, because the
+  tie holds it low, which controls a NAND input, an AOI21's A pair and an AO22's AND pair. Where
+  the function needs fewer inputs, inputs are joined, so that an AOI21 with both A inputs on one
+  net is a NOR2. The spare check fails a used cell that keeps an input on the tie.
+- A used flop takes its clock from the nearest leaf net of the clock tree, in place of the tie.
+  The leaf must carry the clock of the register in the RTL, so a register that the RTL does not
+  gate takes a leaf that no clock gate drives.
+- The flop's scan enable comes from the level's scan enable net, and its scan input from a
+  restitch of a chain, which cuts the chain between two neighbouring flops near the spare and
+  puts the spare between them.
+- The flop's reset is built from spare gates as synchronous logic ahead of its data input,
+  because no scan flop of the kit has an asynchronous reset (section 10.2).
+- ``SDFHx1`` has only the inverted output QN, so the register either holds its value inverted
+  or drives its loads through the cluster's ``INVx1``.
+
+Every scan flop drives the next scan input from QN, so a chain of L flops inverts L times, and
+the scan shift check holds every chain to that parity. The restitched chain holds one flop more
+and inverts once more, and no inverter is added to the scan path. The used spares keep their
+instance names. From then on the spare check and the spare-cell map count them as used and every
+other spare as free.
+
+17.3 Metal revision
+-------------------
+
+``ID[15:12]`` (``METAL_REVISION``) counts the metal-only changes of the part, and ``ID[11:8]``
+(``REVISION``) keeps the base-layer revision, which is 1 in the base and 2 in the final revision.
+``METAL_REVISION`` is 0 up to release 1.1 and 1 from release 1.2 on, and each later change raises
+it by one in both revisions. Up to release 1.1 bits 15:8 held ``REVISION`` as one field, whose
+values leave bits 15:12 at 0, so the split changes no value that a part of release 1.1 reads. The
+values of ``ID`` are given in *Malton-RTE Echo-Synthesis Core: Interface*, section 4.1.
+
+17.4 Release 1.2
+----------------
+
+Release 1.2 makes two changes on release 1.1, as given in the following table. The channels do
+not change, and both revisions keep release 1.1's channel databases.
+
+=================  ======  ==========================================  ===============================
+Level              Change  Function                                    Layout
+=================  ======  ==========================================  ===============================
+``rte_scene``      F1      ``STATUS.PLAYED_CLAMPED`` (bit 8)           release 1.1's scene, changed
+                                                                       once for both revisions
+``rte_core``       F2      ``ID[15:12]`` reads 1                       release 1.1's top of each
+                                                                       revision, changed on its own
+``rte_channel``    none                                                release 1.1's
+=================  ======  ==========================================  ===============================
+
+F1 adds a sticky status bit, ``PLAYED_CLAMPED``, that the sequencer sets when it reads a record
+whose enable bit is 1 and whose delay is above 1,984. ``DELAY_CLAMPED`` is set by every record
+read with such a delay, enabled or not, because the scene tables are not reset and every scene
+reads all N records (section 6.3). The delay field of a disabled record holds whatever it held,
+never written since power-up or left from an earlier scene, and a value from 1,985 to 2,047 sets
+``DELAY_CLAMPED`` although no scatterer that plays was clamped. Software therefore cannot tell a
+clamp that changes the scene from one that it may ignore. A new bit keeps ``DELAY_CLAMPED`` with
+its meaning, so software written for release 1.1 stays valid, and bit 8 of ``STATUS`` reads 0 in
+release 1.1. The bit's reset, clear and collision rules are given in *Malton-RTE Echo-Synthesis
+Core: Interface*, sections 4.1 and 6.2.
+
+F2 sets ``METAL_REVISION`` to 1, so that software can tell a part of release 1.2 from one of
+release 1.1 and knows whether bit 8 of ``STATUS`` has a meaning.
+
+The sources of release 1.1 stay as they are and still build release 1.1, because its routed
+databases are where the change starts. The RTL, model and testbench of release 1.2 are a patch
+set of their own in ``eco/metal1``, applied to copies of the sources as the final revision's
+patch set is. The base of release 1.2 is built from the base with ``eco/metal1``, and the final
+revision from the base with ``eco/drop`` and then ``eco/metal1``. One ``make -j4 signoff`` from a
+clean checkout builds release 1.1 of both revisions as the start and release 1.2 on it.
+
+17.5 Gate-level change
+----------------------
+
+The change lists ``eco/metal1/rte_scene.tcl``, ``eco/metal1/rte_core.tcl`` and
+``eco/metal1/rte_core_drop.tcl`` name every pin that moves, by the instance and net names of
+release 1.1's routed netlists. The gates are used as follows: an ``AOI21`` with both A inputs
+joined is a NOR2, an ``OAI21`` with both A inputs joined is a NAND2, and the ``AO22`` with both B
+inputs joined is an AND-OR.
+
+The scene's flag P (``PLAYED_CLAMPED``) uses clusters ``spare_005`` and ``spare_006``, which
+stand beside the sequencer's and the bus slave's status logic. Its next state is built from nets
+that release 1.1 already has for ``DELAY_CLAMPED`` and the status read, as listed in the
+following table.
+
+==================  ===========  ==========================================================
+Net of release 1.1  Cell drives  Meaning
+==================  ===========  ==========================================================
+``_11663_``         AND2         not (reset released and record stage)
+``_11707_``         AO21         not (delay above 1,984), on the played table's record
+``_11665_``         OAI21        the played record's enable bit 63
+``_10842_``         OR3          not ``hit_status``
+``_11638_``         NAND2        not (write accepted)
+``_10847_``         NAND2        not (read accepted)
+``net2589``         BUFx5        not (scene reset released), buffered
+``net2189``         BUFx2        ``table_pending[2]``: a table read answers in this cycle
+``cfg_wdata_q[8]``  INVx1        write data bit 8
+``_12212_``         OAI21        release 1.1's next state of ``cfg_rdata[8]``
+==================  ===========  ==========================================================
+
+The spare cells of the scene take the functions in the following table, with their pins as the
+change list connects them. The flop holds P, so its QN output is not P.
+
+======================  ========  ==============================================  ========================
+Spare                   Use       Inputs                                          Output net
+======================  ========  ==============================================  ========================
+``spare_005_flop``      SDFHx1    CLK ``clknet_leaf_83_core_clk_regs``,           ``played_clamped_n``
+                                  D ``played_clamped_next``, SE ``net6763``,      (not P)
+                                  SI ``_02847_``
+``spare_005_buf2``      BUF       A ``_10842_``                                   ``status_hit_n``
+``spare_005_nor2``      NOR2      A ``status_hit_n``, B ``_11638_``               ``status_write``
+``spare_005_aoi21``     NOR2      A1, A2 ``status_hit_n``, B ``_10847_``          ``status_read``
+``spare_005_nand2``     NAND2     A ``status_write``, B ``cfg_wdata_q[8]``        ``played_clear_n``
+``spare_005_oai21``     OAI21     A1 ``_11663_``, A2 ``played_set_n``,            ``played_clamped_next``
+                                  B ``played_keep_n``
+``spare_005_mux2``      AND-OR    A1 ``status_read``, A2 ``played_read``,         ``rdata8_next``
+                                  B1, B2 ``_12212_``
+``spare_006_inv1``      INV       A ``_11707_``                                   ``over_range``
+``spare_006_nand2``     NAND2     A ``over_range``, B ``_11665_``                 ``played_set_n``
+``spare_006_aoi21``     NOR2      A1, A2 ``net2589``, B ``played_clamped_n``      ``played_kept``
+``spare_006_oai21``     NAND2     A1, A2 ``played_kept``, B ``played_clear_n``    ``played_keep_n``
+``spare_006_nor2``      NOR2      A ``played_clamped_n``, B ``net2189``           ``played_read``
+======================  ========  ==============================================  ========================
+
+The next state is therefore ``played_clamped_next`` = (reset released and record stage and
+over range and enable) or (reset released and P and not (STATUS write with wdata[8])), and a set
+wins over a clear. ``_10842_`` lies on the scene's worst setup paths, which end at the table's
+write clock gate, so it drives one spare buffer and nothing more.
+
+Two pins of release 1.1's cells move. The D input of ``cfg_rdata[8]`` leaves ``_12212_`` for
+``rdata8_next``, so STATUS bit 8 reads P, and a table read's answer keeps its priority through
+``played_read``. The scan input of ``tap_phase[9]`` leaves ``_02847_`` for
+``played_clamped_n``, which puts the flag into the chain between ``tap_phase[8]`` and
+``tap_phase[9]``. The flag's clock leaf already drives those two registers and seven more, and
+the reset is the scene's synchronous reset, taken through ``played_kept`` and ``_11663_``. The
+scene uses 11 of its 330 spare gates and 1 of its 30 spare flops, in two clusters.
+
+At each top the bit ``apb_prdata[12]`` took only the core's answer, as NOR2(``_0840_``,
+``net525``), because its ID bit was 0. An ID bit of 1 adds the local identification read, which
+``net524`` carries low. The bits whose ID bit is 1 (bit 8 in the base, bit 9 in the final
+revision) are built as OAI21(response bit, ``net525`` or ``net526``, ``net524``) from the same
+nets. In both revisions ``spare_013_oai21`` of the APB region takes ``_0840_``, ``net525`` and
+``net524`` and drives ``id_bit12_next``, and the D input of ``apb_prdata[12]`` moves to it. The
+old NOR2 stays in place with its output open. Each top uses 1 of its 198 spare gates.
+
+17.6 Layout stage
+-----------------
+
+The layout change of a level is a stage of its own, with one change list for each changed level
+in ``eco/metal1``. ``flow/metal_eco.tcl`` reads release 1.1's final database of the level,
+connects the spares as the list gives and destroys the wires of every net whose pins changed,
+the clusters' tie nets among them. ``flow/metal_route.py`` routes those nets alone. For the
+global route every other net is held as fixed special wiring, shape for shape, its patches
+taken from release 1.1's DEF, so that only the touched nets get guides. Each held net then
+gets its own wire back, and the detailed route runs three passes, in which the router keeps
+every routed net that has no guide and checks every rule against it. ``flow/metal_check.tcl``
+then runs the router's check in the box of the touched nets' pins, on release 1.1 and on the
+change. A marker that a touched net takes part in and that release 1.1 lacks is a miss, and
+the next route pass keeps a blockage over it. The stage fails if misses remain after four
+passes. ``flow/metal_finish.tcl`` writes the final database, DEF and netlist and extracts the
+parasitics, and the GDS and, for the scene, the views that the tops read follow as for every
+level. No resizer, placer, clock tree or antenna repair step runs. The stage runs on eight
+threads, and it must give the same database byte for byte from the same start and change list.
+Before any routing, the same change list is applied alone and the edited netlist is proved
+equal to the release 1.2 RTL (section 17.8).
+
+The router alone would route every net again from its release 1.1 guides and keep a routed net
+only for its first passes, so the whole level's wiring would change. Held as special wiring
+through the detailed route, other nets are not checked for corner spacing (M2.S.6 and M3.S.6
+of the deck), which left 12 such misses in the scene's first trial. The start's routing guides
+and preferred pin access points are cleared, since the router otherwise follows guides into
+held nets and fails to write its result back (DRT-0300).
+
+17.7 Targets
+------------
+
+Every changed level keeps the locked limits of its release 1.1 sign-off and is held to the
+targets in the following table. The endpoints whose fan-in the change touches are the new
+register (``u_sequencer.played_clamped`` of the RTL, ``spare_005_flop`` of the scene, at its data
+and scan inputs), the scene's read data register of bit 8 (``cfg_rdata[8]`` of the netlist), the
+scan input of ``tap_phase[9]``, which follows the new register in its chain, and the top's
+identification bit register (``apb_prdata[12]``). ``scripts/metal_targets.py`` measures them at
+SS, TT and FF in both modes against release 1.1's layout of the same level.
+
+===============================================  ===============================================
+Figure                                           Target
+===============================================  ===============================================
+``cells_added``, ``cells_removed``,              0
+``cells_moved``, ``cells_resized``
+base layers, ports, pins, pin order, outline     as in release 1.1
+``nets_rerouted``, metal and via layers          stated for each level (the layers are the
+touched                                          masks that the change costs)
+setup of every endpoint whose fan-in the         at least +20 ps at SS, both modes
+change touches
+hold of the same endpoints                       at least +5 ps at FF and at TT, both modes
+worst setup and worst hold of each level         no worse than release 1.1's
+flat timing of each top with its partitions      met as in release 1.1, every top endpoint at
+                                                 least +5 ps of hold at FF
+port skew of each top                            within the limit of section 12.4
+scan shift                                       every chain passes with the used spare flop in
+                                                 a chain, and the chain lengths are stated
+spare check                                      used spares counted as used, every other spare
+                                                 as free
+DRC and LVS                                      clean
+layout stage run twice                           identical output, byte for byte
+===============================================  ===============================================
+
+17.8 Equivalence and frozen checks
+----------------------------------
+
+Each level of each revision has a sign-off configuration of its own for release 1.2
+(``signoff/LEVEL_1_2.toml`` and ``signoff/LEVEL_drop_1_2.toml``), which reads its design from the
+revision's release 1.2 tree and includes the same locked limits. Its ``[frozen]`` table starts
+from release 1.1's routed database of the level and keeps the base layers, ports, pins, pin order
+and outline. The base-layer check compares every cell, fill and taps included, by master and
+place, so any cell added, removed, moved or resized fails it, and the figures ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` must read 0. ``nets_rerouted`` gives the
+size of the change. The channel, which does not change, is signed off in the same way on its
+release 1.1 layout, with its netlist kept as well.
+
+Equivalence (``equiv``) proves the routed netlist equal to a new synthesis of the level's release
+1.2 RTL, register by register, and ``rtl`` compares it with that RTL. Both run with ``scan_en``
+held at 0, so the restitched chain is judged by the scan shift check and not by the proofs. The
+used spare flop keeps its spare name, and the proofs match it to the RTL's register by function
+and not by name.
+Neither proof compares release 1.2 with release 1.1, whose function differs by F1 and F2.
+
+
+18 References
 =============
 
 [1] P. E. Pace, S. Ekestorm, C. Karow and D. Fouts, *An All-Digital Image Synthesizer for

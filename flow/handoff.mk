@@ -11,6 +11,7 @@
 REVISION  ?= base
 TREE      ?= .
 NUM_CORES ?= 4
+ECO_NOTES ?=
 
 # The revision's sources, constraints and sign-off configurations lie in
 # TREE, its databases in TREE/build
@@ -41,7 +42,8 @@ level_files = $(1)/$(1).gds $(1)/$(1).v $(1)/$(1).lef \
   $(foreach corner,$(CORNERS),$(1)/$(1)_$(corner).lib $(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(MODES),$(1)/$(1)_$(mode).sdc logs/$(1)_$(mode)_readback.pass) \
   $(1)/$(1)_outline.def $(1)/$(1)_pins.csv $(1)/$(1)_spares.csv \
-  $(if $(filter $(1),$(PARTITIONS)),$(1)/$(1)_budgets.csv)
+  $(if $(filter $(1),$(PARTITIONS)),$(1)/$(1)_budgets.csv) \
+  $(if $(ECO_NOTES),$(1)/$(1)_eco.txt)
 
 FILES := $(foreach level,$(LEVELS),$(call level_files,$(level)))
 
@@ -60,6 +62,11 @@ partition_libs  = $(foreach stem,$(call partition_views,$(1),$(2)),$(foreach cor
 
 define level_rules
 $(OUT)/$(1)/$(1).gds: $(VIEWS)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# A release made by a metal-only change carries an ECO note for each level
+$(OUT)/$(1)/$(1)_eco.txt: $(ECO_NOTES)/$(1)_eco.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

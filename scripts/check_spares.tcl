@@ -91,17 +91,27 @@ dict for {cluster cells} $clusters {
     if {$kind eq "tie"} {
       continue
     }
-    # An input off the tie net marks a cell that a change has taken
+    # An input off the tie net marks a cell that a change has taken, and a
+    # taken cell must have left the tie net on every input
+    set tied 0
+    set free 0
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
       if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getName] ne "${cluster}_tie_lo"} {
-          lappend used [$inst getName]
-          break
+        if {$net ne "NULL" && [$net getName] eq "${cluster}_tie_lo"} {
+          incr tied
+        } else {
+          incr free
         }
+      }
+    }
+    if {$free} {
+      lappend used [$inst getName]
+      if {$tied} {
+        fail "[$inst getName] is used but keeps $tied inputs on ${cluster}_tie_lo"
       }
     }
   }
@@ -181,6 +191,7 @@ puts $handle [format "%-32s %10.2f" area_um2 $area]
 puts $handle [format "%-32s %10.2f" cell_area_um2 $cell_area]
 puts $handle [format "%-32s %10.2f" area_pct_of_cells [expr {100.0 * $area / $cell_area}]]
 puts $handle [format "%-32s %10d" used_cells [llength $used]]
+puts $handle [format "%-32s %10d" free_cells [expr {[tcl::mathop::+ {*}[lmap {c cells} $clusters {dict size $cells}]] - [dict size $clusters] - [llength $used]}]]
 puts $handle [format "%-32s %10.2f  (%s)" worst_spread_um [lindex $worst 1] [lindex $worst 0]]
 puts $handle [format "%-32s %10.2f" cluster_row_length_um [expr {double($cluster_width) / $dbu}]]
 puts $handle [format "%-32s %10d" strips [llength $strips]]

@@ -160,6 +160,7 @@ checks-bad: $(call check_db,rte_channel) $(foreach level,$(CHECK_LEVELS),$(call 
 	grep -q "FAIL  spare_002_inv1 is not dont_touch" $(CHECKS)/bad/spares.txt
 	grep -q "FAIL  spare_003_flop is dont_touch" $(CHECKS)/bad/spares.txt
 	grep -q "FAIL  spare_004 has no xor2" $(CHECKS)/bad/spares.txt
+	grep -q "FAIL  spare_005_nor2 is used but keeps 1 inputs on spare_005_tie_lo" $(CHECKS)/bad/spares.txt
 	grep -q "SPARE CHECK FAIL" $(CHECKS)/bad/spares.txt
 	@echo "every check fails its bad input"
 

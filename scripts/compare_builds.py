@@ -5,6 +5,8 @@
 #
 #   compare_builds.py BUILD_A BUILD_B LEVEL LAST_STAGE [TABLE]
 #
+# LAST_STAGE "metal" compares the outputs of a metal-only change's stage
+# (flow/metal_eco.tcl) in place of the flow's stages.
 # Each stage output of LEVEL, from synthesis to LAST_STAGE, is compared byte
 # for byte. Where the global-routing database differs in bytes, its DEF and
 # route guides, written by OpenROAD in a session of their own, are compared
@@ -25,6 +27,8 @@ from pathlib import Path
 PARTITION_STAGES = ["synth.v", "floorplan.odb", "pdn.odb", "place.odb", "cts.odb", "grt.odb",
                     "drt.odb", "eco1.odb", "eco.odb", "final.odb", "final.v", "final.def",
                     "final.spef", "final.gds"]
+METAL_STAGES = ["synth.v", "metal_edit.odb", "metal.odb", "final.odb", "final.v", "final.def",
+                "final.spef", "final.gds"]
 TOP_STAGES = ["synth.v", "floorplan.odb", "pdn.odb", "place.odb", "cts.odb", "grt.odb",
               "drt.odb", "eco1.odb", "eco_views.odb", "flat_hold", "eco.odb", "final.odb",
               "final.v", "final.def", "final.spef", "final.gds"]
@@ -103,6 +107,8 @@ def main():
         raise SystemExit(__doc__ or "usage: compare_builds.py BUILD_A BUILD_B LEVEL LAST_STAGE [TABLE]")
     build_a, build_b, level, last = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3], sys.argv[4]
     stages = TOP_STAGES if level == "rte_core" else PARTITION_STAGES
+    if last == "metal":
+        stages, last = METAL_STAGES, METAL_STAGES[-1]
     if last not in stages:
         raise SystemExit(f"unknown last stage {last} for {level}")
     stages = stages[:stages.index(last) + 1]

@@ -4,7 +4,8 @@
 # ============================================================================
 
 # One gate resized by a repair, one gate freed of dont_touch, one flop made
-# dont_touch, one cluster without its XOR2
+# dont_touch, one cluster without its XOR2, and one gate taken by a change
+# with one input left on the tie net
 set block [ord::get_db_block]
 set nand [$block findInst spare_001_nand2]
 $nand setDoNotTouch 0
@@ -17,3 +18,11 @@ $xor setDoNotTouch 0
 [$block findNet spare_004_tie_lo] setDoNotTouch 0
 odb::dbInst_destroy $xor
 [$block findNet spare_004_tie_lo] setDoNotTouch 1
+set nor [$block findInst spare_005_nor2]
+set tie [$block findNet spare_005_tie_lo]
+$nor setDoNotTouch 0
+$tie setDoNotTouch 0
+[$nor findITerm A] disconnect
+[$nor findITerm A] connect [$block findNet rst_n]
+$tie setDoNotTouch 1
+$nor setDoNotTouch 1
