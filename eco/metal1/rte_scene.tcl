@@ -23,7 +23,7 @@
 
 foreach name {played_clamped_n played_clamped_next status_hit_n status_write status_read
               played_clear_n played_kept played_keep_n over_range played_set_n played_read
-              rdata8_next} {
+              rdata8_next rdata8_b2} {
   metal_net $name
 }
 
@@ -72,11 +72,16 @@ metal_connect spare_005_oai21 A2 played_set_n
 metal_connect spare_005_oai21 B  played_keep_n
 metal_connect spare_005_oai21 Y  played_clamped_next
 
-# rdata8_next = (status_read & played_read) | _12212_, the AO22 as an AND-OR
+# rdata8_next = (status_read & played_read) | _12212_, the AO22 as an AND-OR.
+# B2 takes _12212_ through the cluster's spare buffer: with B1 and B2 joined
+# on one net, the router's join between the two adjacent pins left Metal2
+# spacing and end-of-line misses after its passes.
+metal_connect spare_005_buf2 A _12212_
+metal_connect spare_005_buf2 Y rdata8_b2
 metal_connect spare_005_mux2 A1 status_read
 metal_connect spare_005_mux2 A2 played_read
 metal_connect spare_005_mux2 B1 _12212_
-metal_connect spare_005_mux2 B2 _12212_
+metal_connect spare_005_mux2 B2 rdata8_b2
 metal_connect spare_005_mux2 Y  rdata8_next
 metal_connect {cfg_rdata[8]$_DFF_P_} D rdata8_next
 
