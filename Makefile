@@ -292,12 +292,18 @@ ci: stamps stamps-bad design-bench place-rte_channel early check-floorplan check
 # run ends with an error.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
+# Both releases' layouts, sign-off runs and checks are one make graph, so
+# that each release 1.2 stage starts once the release 1.1 database that it
+# changes is built, beside the rest of release 1.1; the second run of each
+# change stage (metal1-repeat-builds) is in the same graph. The comparisons,
+# hand-off sets and the repeat's comparison follow in that order.
 signoff:
 	$(MAKE) clean
 	rm -rf $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) release-1_1 || status=1; \
-	$(MAKE) release-1_2 || status=1; \
+	$(MAKE) -k signoff-levels signoff-drop-levels signoff-metal1-levels metal1-repeat-builds || status=1; \
+	$(MAKE) release-1_1-sets || status=1; \
+	$(MAKE) release-1_2-sets || status=1; \
 	exit $$status
 
 # Release 1.1 alone, as it was released, from the same checkout
@@ -306,10 +312,18 @@ signoff-1_1:
 	rm -rf $(SIGNOFF_LOGS)
 	$(MAKE) release-1_1
 
-.PHONY: signoff-1_1 release-1_1 release-1_2
+.PHONY: signoff-1_1 release-1_1 release-1_1-sets release-1_2 release-1_2-sets
 release-1_1:
 	status=0; \
 	$(MAKE) -k signoff-levels signoff-drop-levels || status=1; \
+	$(MAKE) release-1_1-sets || status=1; \
+	exit $$status
+
+# The comparisons and hand-off sets of each release, once its levels are
+# signed off (the sign-off targets run the command each time they are made,
+# so these do not name them)
+release-1_1-sets:
+	status=0; \
 	$(MAKE) compare || status=1; \
 	$(MAKE) compare-frozen || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -319,6 +333,11 @@ release-1_1:
 release-1_2:
 	status=0; \
 	$(MAKE) -k signoff-metal1-levels || status=1; \
+	$(MAKE) release-1_2-sets || status=1; \
+	exit $$status
+
+release-1_2-sets:
+	status=0; \
 	$(MAKE) compare-metal1 || status=1; \
 	$(MAKE) handoff-metal1 || status=1; \
 	$(MAKE) handoff-metal1-drop || status=1; \

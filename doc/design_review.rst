@@ -254,7 +254,10 @@ M7     Nothing holds the claim that no other net's        ``scripts/metal_layers
        wiring changes.                                    any other net whose wiring differs.
 =====  =================================================  ==============================================
 
-Results (run 21, ``runs/release_1_2_development.rst``):
+Results, from the development build that preceded run 21 (``runs/release_1_2_development.rst``,
+sections 5 and 6), on an earlier layout of the change; they are to be measured again on the
+layout that the stage now makes, and S1 and S7 of section 3 are settled only once release 1.2's
+scan, reset, floorplan and ``equiv`` checks have run on it:
 
 - M1: the interface's section 4.1 states the mask. The bench's registers run reads
   0x5254_1108 and 0x5254_1208 in the two trees and fails on the 1.1 RTL with

@@ -283,23 +283,21 @@ the nets that it cut and added, and the metal and via layers that it touched.
 8 Status
 ========
 
-Both revisions were built from a clean checkout in one build folder (run 17), in the same frozen
-outline, pins and macro placement, and passed ``signoff run --record`` and ``signoff run
---release`` at every level. The project's own checks (scan shift, four-state reset simulation,
-flat timing of the top with its partitions, targets) passed on both, and ``make compare``
-found both revisions identical in outline, pins and macro and partition placement at every
-level. The final revision's scene is the base's layout, carried over after a proof that its
-netlist equals the base's. The final revision's top repairs hold against flat timing on its
-routed layout (*Malton-RTE Echo-Synthesis Core: Block Specification*, section 15); its flat
-hold at FF is +1.1 ps, inside the scene, and the base's +0.9 ps, on a path from the scene into
-the top, so an integrator who re-times the partitions' outputs into the top at FF has little
-hold margin there. The sign-off verdicts of each level are listed in the README. The hand-off
-set of each revision listed above was built from run 17's databases (``make handoff``,
-``make handoff-drop``), and every stand-alone SDC was read back clean.
+Release 1.1 of both revisions, with spare cells at every level, was built from a clean checkout
+in one ``make -j4 signoff`` (run 20) in the same frozen outline, pins and macro placement as
+release 1.0, and passed ``signoff run --record`` and ``signoff run --release`` at every level.
+The project's own checks (scan shift, four-state reset simulation, flat timing of each top with
+its partitions, targets, spare cells) passed on both revisions, ``make compare`` found both
+revisions identical in outline, pins and macro and partition placement at every level, and the
+hand-off set of each revision was built from run 20's databases, with every stand-alone SDC read
+back clean. The final revision's scene is the base's layout, carried over after a proof that its
+netlist equals the base's. Flat hold at FF is +5.9 ps in both revisions.
 
-A rebuild of a level of release 1.0 from the same sources need not repeat the signed-off
-layout, because the placer's mirroring step at the end of the clock tree stage can give one of
-two results from the same input (run 18). The delivered views are those of the signed-off
-databases. The flow of release 1.1 leaves that step out and places the spare cells, but release
-1.1 has not yet been built and signed off, so the views above are still those of release 1.0,
-which has no spare cells.
+Release 1.2 is built on release 1.1's routed databases by the metal-only change of section 7, in
+the same ``make -j4 signoff`` (run 21). It is not yet signed off: the scene's edited netlist has been proved equal to the release 1.2 RTL, and its layout stage, the tops' stages, the sign-off runs and the hand-off sets of release 1.2 are still to be run. Until then the delivered views are those of release 1.1.
+
+The sign-off verdicts of each level of both releases are listed in the README. Release 1.0 (run
+17) had no spare cells, and a rebuild of one of its levels need not repeat the signed-off
+layout, because the placer's mirroring step at the end of its clock tree stage can give one of
+two results from the same input (run 18). The flow of release 1.1 leaves that step out, and
+every stage output of run 20 was identical to run 19's.

@@ -1090,7 +1090,9 @@ The change lists ``eco/metal1/rte_scene.tcl``, ``eco/metal1/rte_core.tcl`` and
 ``eco/metal1/rte_core_drop.tcl`` name every pin that moves, by the instance and net names of
 release 1.1's routed netlists. The gates are used as follows: an ``AOI21`` with both A inputs
 joined is a NOR2, an ``OAI21`` with both A inputs joined is a NAND2, and the ``AO22`` with both B
-inputs joined is an AND-OR.
+inputs on one signal is an AND-OR. Its B2 takes that signal through a spare buffer, since two
+adjacent pins of one cell joined on one net left Metal2 spacing and end-of-line misses after the
+router's passes.
 
 The scene's flag P (``PLAYED_CLAMPED``) uses clusters ``spare_005`` and ``spare_006``, which
 stand beside the sequencer's and the bus slave's status logic. Its next state is built from nets
@@ -1121,14 +1123,15 @@ Spare                   Use       Inputs                                        
 ``spare_005_flop``      SDFHx1    CLK ``clknet_leaf_83_core_clk_regs``,           ``played_clamped_n``
                                   D ``played_clamped_next``, SE ``net6763``,      (not P)
                                   SI ``_02847_``
-``spare_005_buf2``      BUF       A ``_10842_``                                   ``status_hit_n``
+``spare_005_buf4``      BUF       A ``_10842_``                                   ``status_hit_n``
 ``spare_005_nor2``      NOR2      A ``status_hit_n``, B ``_11638_``               ``status_write``
 ``spare_005_aoi21``     NOR2      A1, A2 ``status_hit_n``, B ``_10847_``          ``status_read``
 ``spare_005_nand2``     NAND2     A ``status_write``, B ``cfg_wdata_q[8]``        ``played_clear_n``
 ``spare_005_oai21``     OAI21     A1 ``_11663_``, A2 ``played_set_n``,            ``played_clamped_next``
                                   B ``played_keep_n``
+``spare_005_buf2``      BUF       A ``_12212_``                                   ``rdata8_b2``
 ``spare_005_mux2``      AND-OR    A1 ``status_read``, A2 ``played_read``,         ``rdata8_next``
-                                  B1, B2 ``_12212_``
+                                  B1 ``_12212_``, B2 ``rdata8_b2``
 ``spare_006_inv1``      INV       A ``_11707_``                                   ``over_range``
 ``spare_006_nand2``     NAND2     A ``over_range``, B ``_11665_``                 ``played_set_n``
 ``spare_006_aoi21``     NOR2      A1, A2 ``net2589``, B ``played_clamped_n``      ``played_kept``
@@ -1139,7 +1142,9 @@ Spare                   Use       Inputs                                        
 The next state is therefore ``played_clamped_next`` = (reset released and record stage and
 over range and enable) or (reset released and P and not (STATUS write with wdata[8])), and a set
 wins over a clear. ``_10842_`` lies on the scene's worst setup paths, which end at the table's
-write clock gate, so it drives one spare buffer and nothing more.
+write clock gate, so it drives one spare buffer and nothing more. That buffer also takes the
+nine loads of ``_10842_`` that have 270 ps or more of slack, so the critical branch drives less
+load than in release 1.1.
 
 Two pins of release 1.1's cells move. The D input of ``cfg_rdata[8]`` leaves ``_12212_`` for
 ``rdata8_next``, so STATUS bit 8 reads P, and a table read's answer keeps its priority through
@@ -1147,7 +1152,7 @@ Two pins of release 1.1's cells move. The D input of ``cfg_rdata[8]`` leaves ``_
 ``played_clamped_n``, which puts the flag into the chain between ``tap_phase[8]`` and
 ``tap_phase[9]``. The flag's clock leaf already drives those two registers and seven more, and
 the reset is the scene's synchronous reset, taken through ``played_kept`` and ``_11663_``. The
-scene uses 11 of its 330 spare gates and 1 of its 30 spare flops, in two clusters.
+scene uses 12 of its 330 spare gates and 1 of its 30 spare flops, in two clusters.
 
 At each top the bit ``apb_prdata[12]`` took only the core's answer, as NOR2(``_0840_``,
 ``net525``), because its ID bit was 0. An ID bit of 1 adds the local identification read, which
@@ -1179,11 +1184,13 @@ Before any routing, the same change list is applied alone and the edited netlist
 equal to the release 1.2 RTL (section 17.8).
 
 The router alone would route every net again from its release 1.1 guides and keep a routed net
-only for its first passes, so the whole level's wiring would change. Held as special wiring
-through the detailed route, other nets are not checked for corner spacing (M2.S.6 and M3.S.6
-of the deck), which left 12 such misses in the scene's first trial. The start's routing guides
-and preferred pin access points are cleared, since the router otherwise follows guides into
-held nets and fails to write its result back (DRT-0300).
+only for its first passes, so the whole level's wiring would change. The held nets therefore
+stand as special wiring only through the global route, and have their own wires back in the
+detailed route: held as special wiring there too, they were not checked for corner spacing
+(M2.S.6 and M3.S.6 of the deck), which left 12 such misses in the scene's first trial. The
+detailed route stops after three passes, while the router still keeps the nets that it did
+not route. The start's routing guides and preferred pin access points are cleared, since the
+router otherwise follows guides into held nets and fails to write its result back (DRT-0300).
 
 17.7 Targets
 ------------

@@ -409,9 +409,11 @@ $(eval $(call metal1_repeat_rules,$(M1_TREE),rte_scene,$(BUILD)/rte_scene/final.
 $(eval $(call metal1_repeat_rules,$(M1_TREE),rte_core,$(BUILD)/rte_core/final.odb,eco/metal1/rte_core.tcl,$(M1_REPEAT)/base))
 $(eval $(call metal1_repeat_rules,$(M1_DROP_TREE),rte_core,$(DROP_BUILD)/rte_core/final.odb,eco/metal1/rte_core_drop.tcl,$(M1_REPEAT)/drop))
 
-.PHONY: metal1-repeat
-metal1-repeat: $(M1_REPEAT)/scene/build/rte_scene/final.gds $(M1_REPEAT)/base/build/rte_core/final.gds \
+.PHONY: metal1-repeat metal1-repeat-builds
+metal1-repeat-builds: $(M1_REPEAT)/scene/build/rte_scene/final.gds $(M1_REPEAT)/base/build/rte_core/final.gds \
   $(M1_REPEAT)/drop/build/rte_core/final.gds
+
+metal1-repeat: metal1-repeat-builds
 	status=0; \
 	python3 scripts/compare_builds.py $(M1_TREE)/build $(M1_REPEAT)/scene/build rte_scene metal $(M1_REPEAT)/rte_scene.txt || status=1; \
 	python3 scripts/compare_builds.py $(M1_TREE)/build $(M1_REPEAT)/base/build rte_core metal $(M1_REPEAT)/rte_core.txt || status=1; \

@@ -29,6 +29,52 @@ level, from one flow and one `make -j4 signoff` in one piece (Release 1.1 below,
 17, `runs/both_revisions.rst`) stays described below for comparison; its layouts have no spare
 cells.
 
+## Release 1.2
+
+Release 1.2 is the first metal-only change of both revisions, made on release 1.1's routed
+databases and spare cells (*Malton-RTE Echo-Synthesis Core: Block Specification*, section 17):
+
+- F1, scene: the sticky bit `STATUS.PLAYED_CLAMPED` (bit 8, write 1 to clear, 0 after a core
+  reset), set when the sequencer reads a record whose enable bit is 1 and whose delay is above
+  1,984. `DELAY_CLAMPED` keeps its meaning; bit 8 reads 0 in release 1.1.
+- F2, top: `ID[15:12]` counts metal-only changes and reads 1, so `ID` reads 0x5254_1108 in the
+  base and 0x5254_1208 in the final revision (0x5254_0108 and 0x5254_0208 in release 1.1).
+
+The change is the patch set `eco/metal1` (RTL, model, testbench), applied to copies of the
+sources after the final revision's patches; the sources of release 1.1 are unchanged and still
+build release 1.1. Each changed level's layout is a scripted stage (`flow/metal_eco.tcl`,
+`flow/metal_route.py`, `flow/metal_check.tcl`, `flow/metal_finish.tcl`) on release 1.1's final
+database: it connects spares by the change list of `eco/metal1/LEVEL.tcl`, destroys the wires
+of the touched nets and routes only them, with every other net's wiring held, then extracts and
+writes the GDS. No resizer, placer or clock tree step runs. The channels do not change.
+
+**Release 1.2 is not yet released or signed off.** What stands (run 21,
+`runs/release_1_2_development.rst`):
+
+- The patch set, the bench runs for F1 and F2 (each new check fails on the 1.1 RTL, `make
+  metal1-bench-1_1`), 13 mutants of the changed RTL all caught (`make metal1-mutants`), and the
+  change lists of the scene (12 of its 330 spare gates and 1 of its 30 spare flops, clusters
+  `spare_005` and `spare_006`) and of each top (`spare_013_oai21`, 1 of 198 spare gates), with
+  every pin in the specification's section 17.5.
+- The scene's edited netlist passed sign-off's `equiv` against the resynthesized 1.2 RTL before
+  routing in run 21 (`6 of 6 items passed`); in the previous development build both tops' did
+  too, and release 1.1's unchanged scene netlist failed it.
+- Release 1.1 rebuilt on a new machine in run 21 gave the same channel, scene and top databases
+  as run 20, byte for byte, and the same sign-off figures.
+
+Open:
+
+- The layout stage of the scene with the current change list, its two-run repeat, the tops'
+  stages, the sign-off runs of all six levels of 1.2, its own checks, comparisons, hand-off sets
+  and ECO notes, and the one-piece release run. On run 21's machine every stage took about twice
+  run 20's time, so release 1.1 alone took about 4 h 30 min; `make -j4 signoff` now builds both
+  releases in one make graph so that release 1.2 starts as soon as its inputs exist, which has
+  not yet been run.
+- The figures of the change (ECO figures, layers touched, endpoint slacks) come only from the
+  previous development build with an earlier layout method and are not claimed for release 1.2.
+
+Release 1.1 alone is rebuilt and signed off from the same checkout by `make signoff-1_1`.
+
 ## Release 1.1
 
 Release 1.1 is commit `4ce7735`, for both revisions, in the same outline, pins and macro
@@ -377,7 +423,8 @@ Only a `signoff` verdict of SIGNOFF PASS at every level counts as signed off.
 | Command                  | What it does                                                                                                                               |
 |--------------------------|--------------------------------------------------------------------------------------------------------------------------------------------|
 | `make ci`                | what CI runs: the bench, mutants and coverage through `signoff`, placement of the channel partition, early checks, the floorplan check, the comparison's bad case, and the property bench on the RTL and its mutants |
-| `make -j4 signoff`       | rebuilds every level of both revisions from a clean checkout, runs `signoff` and the own checks on each, then compares them and builds both hand-off sets (2 h 49 min in run 20 on 15 free cores) |
+| `make -j4 signoff`       | rebuilds release 1.1 of every level of both revisions from a clean checkout and release 1.2 on it in one make graph, runs `signoff` and the own checks on each, then compares them and builds the hand-off sets (release 1.1 alone: 2 h 49 min in run 20; release 1.2 not yet run in one piece) |
+| `make signoff-1_1`       | rebuilds and signs off release 1.1 alone, as it was released |
 | `make props`             | runs the bench with the properties of `tb/props/rte_props.sv` bound into the RTL, from all-zeros and all-ones starts                  |
 | `make props-bad`         | applies each mutant survivor of `tests/cases/mutants` to a copy of the RTL and requires its property to fail                             |
 | `make cases`             | regenerates the test vectors in `tests/cases/` from the model                                                                              |
