@@ -62,4 +62,6 @@ Run    Date        Level        Stage reached   WNS (ps)   TNS (ps)  Hold      O
 20     2026-12-22  rte_scene    drop carried    +2.0       0         +3.6      0         0      18,774      ``release_1_1_one_piece.rst``
 20     2026-12-22  rte_core     GDS, sign-off   +124.2     0         +9.6      0         0      3,453 own   ``release_1_1_one_piece.rst``
 20     2026-12-22  rte_core     drop sign-off   +53.8      0         +8.9      0         0      3,458 own   ``release_1_1_one_piece.rst``
+21     2026-12-23  all          1.1 rebuilt     +2.0       0         +3.6      0         0      \-          ``release_1_2_development.rst``
+21     2026-12-23  rte_scene    1.2 route 1     \-         \-        \-        \-        5      18,774      ``release_1_2_development.rst``
 =====  ==========  ===========  ==============  =========  ========  ========  ========  =====  ==========  ========================

@@ -17,7 +17,7 @@ cores, 47 GB) that had just been set up, so that no build folder of an earlier r
 it. Nothing else ran on the machine until 11:36. Every stage ran at eight threads, as pinned in
 the Makefile. The run was not a release: the machine took about twice run 20's time for every
 stage (section 2), so the whole run would have ended after the session in which it started. It
-was stopped at about 13:00, when the session's work was handed in, while the final revision's top was in its recorded sign-off run and release 1.2's scene stage was in its first route pass, and the record gives what it had built by then.
+was stopped at 12:33, to leave the machine to the check of continuous integration, while the final revision's top was in its recorded sign-off run; release 1.2's scene stage went on. The record gives what had been built by then. It adds no layout picture: every layout that the run finished is identical to run 20's, whose pictures are committed.
 
 By then the run had built release 1.1 of every level of both revisions, and five of its six
 recorded sign-off runs had ended with SIGNOFF PASS. From 11:36, once release 1.1's scene was
@@ -169,7 +169,24 @@ spacing between ``net2902`` and ``net2189``. The list now gives B2 its own net t
 ``spare_005_buf2`` (commit ``8a80b21``), so that no two pins of one cell are joined by a wire.
 
 In this run the scene stage started at 11:36: the edited database at 11:41, the check of release
-1.1's markers in the change's box at 11:41, and the first route pass from 11:41. @@PASS1@@
+1.1's markers in the change's box at 11:41, and the first route pass from 11:41. The first pass ended at 12:31 (50 min on the loaded machine). Its check found 82 markers in the
+box, against 77 in release 1.1's same box, and 5 misses on the change's nets::
+
+    metal check: Metal Spacing on M2 at (30.6590, 31.9320) between status_hit_n
+    metal check: Lef58EolKeepOut on M2 at (30.6590, 31.9320) between status_hit_n
+    metal check: Lef58EolKeepOut on M2 at (30.6590, 31.9320) between status_hit_n
+    metal check: Lef58EolKeepOut on M2 at (30.6590, 31.9500) between status_hit_n
+    metal check: Corner Spacing on M3 at (23.9220, 36.0770) between net2902 net2189
+
+The four Metal2 misses moved from ``_12212_`` to ``status_hit_n``, the net on which
+``spare_005_aoi21``'s A1 and A2 are joined to make it a NOR2, 2.7 um to the west. So the cause
+is not the AND-OR alone but any join of two adjacent input pins of one cell on one net: the
+router's short Metal2 strap between them breaks the spacing and end-of-line rules, and three
+passes do not repair it. The change lists still join pins this way at ``spare_005_aoi21``,
+``spare_006_aoi21`` and ``spare_006_oai21``. The next list should give every input its own
+net (through a free buffer of the cluster, as for ``_12212_``) or use a cell whose function
+needs no join. The second pass, with blockages at the five markers, was running when the
+session's work was handed in; its result is not known.
 
 7 What Was Not Run
 ==================

@@ -70,6 +70,10 @@ Open:
   run 20's time, so release 1.1 alone took about 4 h 30 min; `make -j4 signoff` now builds both
   releases in one make graph so that release 1.2 starts as soon as its inputs exist, which has
   not yet been run.
+- The scene's first route pass in run 21 left five misses: four Metal2 markers where two
+  input pins of one spare cell are joined on one net (`spare_005_aoi21`'s A1 and A2) and one
+  Metal3 corner spacing. The change lists still join pins this way in three cells; they need
+  a list without such joins, or the blockage passes must be shown to clear them.
 - The figures of the change (ECO figures, layers touched, endpoint slacks) come only from the
   previous development build with an earlier layout method and are not claimed for release 1.2.
 
