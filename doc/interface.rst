@@ -97,7 +97,8 @@ Input beat m at programmed delay d contributes to the output beat that the recei
 edge m + 36 + d, on all eight outputs alike.
 
 Every ``m_axis_rx{g}_tvalid`` follows one rule. If edge X is the first edge that samples
-``core_rst_n`` low, the receiver samples ``tvalid`` as 0 from edge X + 2 on. After the reset,
+``core_rst_n`` low, the receiver samples ``tvalid`` as 0 from edge X + 2 on. The beats sampled
+at edges X and X + 1 are ordinary beats. After the reset,
 all eight outputs are first sampled as 1 at edge R0 + 104 and then stay at 1 until the next core
 reset. The figure of 104 follows from the reset path and the pipeline, and a testbench may
 accept edges R0 + 100 to R0 + 108. ``tvalid`` does not follow the input
@@ -113,8 +114,9 @@ the samples. Edge T is a trigger when ``chirp_trig`` is sampled as 1 at edge T a
 T - 1. A pulse of any length gives one trigger at its first sampled high level, and the rest of
 the pulse is neither a trigger nor counted. The source must hold ``chirp_trig`` high for at
 least one ``core_clk`` cycle, and low for at least one cycle before the next pulse. After a core
-reset the level before the first sample is taken as 1, so ``chirp_trig`` must be sampled low at
-least once before the first trigger, and a level that is high as the reset ends is no trigger.
+reset the level before the first sample, which is taken at edge R0 + 68, is taken as 1, so
+``chirp_trig`` must be sampled low at least once before the first trigger, and a level that is
+high as the reset ends is no trigger.
 
 The outcome of a trigger at edge T follows the rules of *Malton-RTE Echo-Synthesis Core: Block
 Specification*, section 6.2. An accepted trigger starts a switch whose first beat of the new
@@ -130,7 +132,8 @@ scene is sampled at the outputs at edge T + 267, on all eight outputs alike.
 The slave decodes ``apb_paddr[15:2]`` and ignores ``apb_paddr[1:0]``. Data is 32 bits. There is
 no byte strobe, and every write replaces the whole register. ``apb_pready``, ``apb_pslverr`` and
 ``apb_prdata`` are driven from registers, so every access has at least one wait state. An
-access to the identification register completes with one wait state. Every other address lies
+access to the identification register completes with one wait state, except as given in
+section 5.2. Every other address lies
 in the core domain and is reached through a four-phase handshake, so its access has several wait
 states. While the core is out of reset and no reset occurs, every access completes within 20
 ``apb_pclk`` cycles of its setup phase.
@@ -233,8 +236,10 @@ identification register lies in the APB domain and can be read during a core res
 core reset ``ACTIVE_TABLE`` is 0, so table 1 is the shadow. ``STATUS.SCENE``,
 ``STATUS.ACTIVE_TABLE`` and ``STATUS.TABLE_VALID`` change at the edge of the accepted trigger,
 not at the commit. ``DELAY_CLAMPED`` is set for every record that the sequencer reads with a
-delay above 1,984, whether the record is enabled or not. The record layout is given in *Malton-RTE
-Echo-Synthesis Core: Block Specification*, section 6.1.
+delay above 1,984, whether the record is enabled or not, and record k of a switch sets it at
+edge T + 5 + k, the edge at which that record goes out on the record bus (*Malton-RTE
+Echo-Synthesis Core: Block Specification*, section 6.3). The record layout is given in the
+same document, section 6.1.
 
 From release 1.2, ``PLAYED_CLAMPED`` is set for every record that the sequencer reads with its
 enable bit at 1 and a delay above 1,984, at the same edge at which that record sets
@@ -306,7 +311,8 @@ word read back before its ``HI`` write returns the old contents.
 --------------
 
 A core reset of any length, down to a single cycle, holds the core domain in reset for at least
-64 cycles. The top's core flops leave reset at edge R0 + 66 and the partitions at edge
+64 cycles. A pulse that no edge samples low also resets the core, with X and R0 both the first
+edge after it. The top's core flops leave reset at edge R0 + 66 and the partitions at edge
 R0 + 68. While the core is in reset, input beats and triggers are ignored and every
 configuration value returns to its reset value. The contents of the scene and pattern
 tables are kept. The behaviour of ``m_axis_rx{g}_tvalid`` is given in section 2.2.
@@ -338,9 +344,10 @@ nothing changes in the core. The core keeps playing its scene with every configu
 An access in progress when ``apb_presetn`` falls is abandoned. If the core had already started
 it, the core completes it, so a write in it may or may not take effect. Such a write always
 uses the address and data of its own access, and no other configuration value changes, even
-when the master's outputs are cleared by the same reset. An access that starts
-in the first cycle after ``apb_presetn`` rises is performed normally, with extra wait states if
-the core has not yet finished an abandoned access.
+when the master's outputs are cleared by the same reset. An access whose setup phase is
+sampled at the first ``apb_pclk`` edge that samples ``apb_presetn`` high takes one wait state
+more, because the APB flops leave reset one edge later. An access set up later is performed
+normally. Both take extra wait states while the core finishes an abandoned access.
 
 
 6 Collisions

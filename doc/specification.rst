@@ -237,8 +237,10 @@ A trigger is a rising edge of ``chirp_trig`` as sampled by ``core_clk``. The inp
 that samples the I/Q data also samples ``chirp_trig``, and edge T is a trigger when the sample
 taken at edge T is 1 and the sample taken at the edge before is 0. A pulse of any length
 therefore gives one trigger. ``chirp_trig`` must be high for at least one cycle and low for at
-least one cycle between pulses. After a core reset the sample before the first one reads as 1,
-so a low must be sampled before the first trigger. The first of the following rules that
+least one cycle between pulses. After a core reset the first sample is taken at edge R0 + 68,
+where R0 is the first edge that samples ``core_rst_n`` high (*Malton-RTE Echo-Synthesis Core:
+Interface*, section 1), and the sample before it reads as 1, so a low must be sampled before the
+first trigger. The first of the following rules that
 applies decides the outcome of a trigger.
 
 =====  ====================================================================  ======================
@@ -262,7 +264,7 @@ When a trigger is accepted and a swap was pending before edge T, the tables swap
 count of the new active table takes effect, the scene index becomes 0, the pending flag clears
 and ``TABLE_VALID`` becomes 1. A swap request that is written in the trigger's own cycle
 therefore waits for the following trigger. Without a pending swap the scene index s advances to
-(s + 1) mod the active scene count.
+(s + 1) mod (COUNT + 1), where COUNT is the ``SCENE_COUNT`` value of the active table.
 
 The sequencer then reads the N records of the scene from the active table, clamps their delays
 and sends each record on the record bus with ``rec_index`` = k, record k at edge T + 5 + k.
@@ -501,10 +503,10 @@ crossing checks at every reset assertion edge that no data loaded there can ride
 10.3 Core reset alone
 ---------------------
 
-A core reset returns the configuration registers, the accumulators, the held phase, the
-sequencer and the status to their reset values. The contents of the scene and pattern tables
-are kept, but ``TABLE_VALID`` and ``ACTIVE_TABLE`` are 0 afterwards, so a table plays again
-only after a swap. While the core is in reset, input beats and triggers are ignored, every
+A core reset returns the configuration registers, the scene counts of both tables, the
+accumulators, the held phase, the sequencer and the status to their reset values. The contents
+of the scene and pattern tables are kept, but ``TABLE_VALID`` and ``ACTIVE_TABLE`` are 0
+afterwards, so a table plays again only after a swap. While the core is in reset, input beats and triggers are ignored, every
 ``m_axis_rx*_tvalid`` is 0, and an APB access to a core-side address ends with ``PSLVERR`` and
 no effect. The APB side keeps running, and the identification register can still be read.
 
